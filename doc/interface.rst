@@ -244,7 +244,11 @@ JTAG
 ----
 
 The TAP has a 4-bit instruction register. Its flops are not on the scan
-chains, so the TAP works in scan mode too.
+chains, so the TAP works in scan mode too. ``jtag_trst_n`` low puts the TAP in
+Test-Logic-Reset at once and holds ``jtag_tdo`` low; after it rises,
+``jtag_tdo`` leaves reset on the second rising edge of ``jtag_tck``. The
+controller needs four edges to reach a shift state, and ``jtag_tdo`` is low
+outside them, so the delay does not show at the pin.
 
 .. list-table::
    :header-rows: 1

@@ -155,9 +155,23 @@ module jtag_tap (
     end
   end
 
-  // TDO on the falling edge
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // TDO on the falling edge. Its flop leaves reset two rising TCK edges after
+  // jtag_trst_n rises, so that the pin's release is timed against a rising
+  // edge, as for every other TAP flop, and not against the falling edge half
+  // a period after it. The controller needs four rising edges to reach a
+  // shift state from Test-Logic-Reset, and TDO is low outside them, so the
+  // later release does not show at the pin.
+  logic tdo_rst_n;
+
+  reset_sync u_tdo_reset (
+    .clk       (tck),
+    .rst_n_in  (trst_n),
+    .test_mode (1'b0),
+    .rst_n_out (tdo_rst_n)
+  );
+
+  always_ff @(negedge tck or negedge tdo_rst_n) begin
+    if (!tdo_rst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
       tdo <= ir_shift[0];

@@ -23,7 +23,7 @@ reason = "test_mode bypasses the reset synchronizers, so rst_n reaches the reade
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-reason = "The TAP takes jtag_trst_n on its flops' asynchronous resets without a synchronizer, as IEEE 1149.1 intends. At the release the controller is in Test-Logic-Reset, whose only successor differs from it in one state bit, and the other TAP flops keep their reset values in that state (the status synchronizers aside), so a TCK edge at the release can only delay leaving Test-Logic-Reset by one cycle."
+reason = "The TAP takes jtag_trst_n on its flops' asynchronous resets, as IEEE 1149.1 intends; only the falling-edge TDO flop is released through a two-flop reset synchronizer on the rising TCK edge (u_tdo_reset), so that every release from the pin is timed against a rising edge. At the release the controller is in Test-Logic-Reset, whose only successor differs from it in one state bit, and the other TAP flops keep their reset values in that state (the status synchronizers aside), so a TCK edge at the release can only delay leaving Test-Logic-Reset by one cycle."
 
 # TAP and memory test
 [[crossing]]
