@@ -181,7 +181,12 @@ Power
 The grid has Metal1 rails, Metal5 straps (which also cross every macro to
 reach its Metal4 supply pins, with tracks left between them for signals),
 TopMetal1 and TopMetal2 straps, and a TopMetal1/TopMetal2 ring that follows the
-L outline and is fed from the 12 core supply pads. TopMetal2 lines keep 5 um
+L outline and is fed from the 12 core supply pads. The pad cells carry the
+core supply as two buses on TopMetal1 across their width, vdd outside vss, and
+the ring joins both buses at every pad cell: on the west and east edges by
+TopMetal2 connections across the upright TopMetal1 ring lines, on the north and
+south edges by TopMetal2 connections for VDD (the outer ring line) and
+TopMetal1 connections for VSS that pass under it. TopMetal2 lines keep 5 um
 apart wherever one is over 5 um wide and they run side by side for over 50 um.
 The static drop must stay under 2% at 1.25 times the worse of full 1024-QAM
 traffic and BIST on every macro. A static drop scales with current, so that is

@@ -11,7 +11,7 @@ PLACE_DEF := build/place/pamlico_tx.def
 
 SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_INCLUDES) $(FLOW_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/settings.tcl flow/checks.tcl \
-  flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+  flow/floorplan.tcl flow/pdn.tcl flow/pad_connect.tcl flow/scan.tcl
 PLACE_INPUTS = $(FLOORPLAN_DB) $(FLOW_SDC) flow/settings.tcl flow/checks.tcl \
   flow/scan.tcl flow/place.tcl
 

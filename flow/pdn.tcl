@@ -129,3 +129,8 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# The grid generator joins the ring to the pad ring's supply buses on the west
+# and east edges only; the north and south edges get connections of our own.
+source flow/pad_connect.tcl
+pad_connect::connect $pads_south $pads_north

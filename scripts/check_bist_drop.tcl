@@ -95,7 +95,7 @@ foreach net_name {VDD VSS} {
 
   set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
   utl::teeStringBegin
-  analyze_power_grid -net $net_name
+  analyze_power_grid -net $net_name -voltage_file $out_dir/$net_name.voltage.csv
   set text [utl::teeStringEnd]
   if {![regexp -line {Worstcase IR drop:\s+(\S+)\s+V} $text -> drop]} {
     utl::error FLW 41 "No drop figure for $net_name."
