@@ -202,6 +202,36 @@ foreach {name column vertical orientation} $macro_rules {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
+# Channels between macro columns: where macros stand on both sides of a
+# channel, global placement keeps cells out of it (soft blockages, which
+# legalization and repair may still use). Packed with logic, these channels
+# and their mouths overflowed in global routing and stretched the nets through
+# them.
+set channel_limit 100.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
+    [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
+}
+set channel_blockages 0
+foreach left $macro_boxes {
+  lassign $left lx0 ly0 lx1 ly1
+  foreach right $macro_boxes {
+    lassign $right rx0 ry0 rx1 ry1
+    set gap [expr {$rx0 - $lx1}]
+    if {$gap <= 0.0 || $gap > $channel_limit} continue
+    set y0 [expr {max($ly0, $ry0)}]
+    set y1 [expr {min($ly1, $ry1)}]
+    if {$y1 <= $y0} continue
+    set soft [odb::dbBlockage_create $block [dbu $lx1] [dbu $y0] [dbu $rx0] [dbu $y1]]
+    $soft setSoft
+    incr channel_blockages
+  }
+}
+puts "Floorplan: $channel_blockages soft blockages over channels between macros"
+
 # rows: none in the notch, none under macros and halos
 foreach row [$block getRows] {
   set box [$row getBBox]

@@ -23,6 +23,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set notch {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   set notch [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
 }

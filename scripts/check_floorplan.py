@@ -62,7 +62,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "rows": [], "pins": {}, "nets": {}, "special": [], "blockages": [],
+    design = {"components": {}, "rows": [], "pins": {}, "nets": {}, "special": [], "blockages": [], "soft_blockages": [],
               "obstructions": []}
     with open(path) as handle:
         text = handle.read()
@@ -126,6 +126,8 @@ def read_def(path):
             layer = re.search(r"- LAYER (\S+)", entry)
             if layer:
                 design["obstructions"].append((layer.group(1), rect))
+            elif "PLACEMENT" in entry and "SOFT" in entry:
+                design["soft_blockages"].append(rect)
             elif "PLACEMENT" in entry:
                 design["blockages"].append(rect)
     return design
