@@ -42,7 +42,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py scripts/density_fill.py
 	read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(FINAL_DEF)); \
 	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width \
 	    -rd input=build/final/merged.gds -rd output=build/final/sealed.gds > build/final/sealring.log 2>&1
-	python3 scripts/density_fill.py build/final/sealed.gds build/final/density_fill.gds
+	python3 scripts/density_fill.py --processes $(THREADS) build/final/sealed.gds build/final/density_fill.gds
 	$(KIT_SCRIPT)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal build/final/density_fill.gds \
 	  > build/final/top_metal_fill.log 2>&1
 
