@@ -76,12 +76,16 @@ write_db build/route/$design.detailed.odb
 # Long routed nets can load a small driver far beyond its estimate (0.21 pF
 # on a size-1 flop cost 0.25 ns), so we repair once on the extraction and let
 # the router finish the nets that changed. The fillers make way meanwhile.
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# which this extraction gives, so the repair keeps 15% of each capacitance
+# and slew limit in hand (a buffer at 296 fF here read 331.6 fF against 300
+# at sign-off, run full3).
 add_test_modes
 source flow/extract.tcl
 read_extraction build/route/$design.spef
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 detailed_placement
