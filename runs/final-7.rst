@@ -108,5 +108,16 @@ mode and left only jtag_tdo in slack. The fill script was rewritten to run in
 tiles in parallel (2.5 minutes instead of about 55); the kit's density rules
 pass on the final-8 GDS. The project's checks on final-8 repeat those of
 final-7: skew 0.252 ns worst, chains 943 and 944, scan shift, BIST (three
-random starts, 10,272 cycles) and four-state simulations pass, TopMetal2
+random starts, 10,271 to 10,272 cycles) and four-state simulations pass, TopMetal2
 closest pair 5.000 um, BIST-estimate drop 1.05% VDD and 0.84% VSS.
+
+Sign-off run full4 on final-8
+-----------------------------
+
+SIGNOFF OPEN: 26 checks pass, among them DRC (no counted marker; the kit's
+density rules pass), LVS, equiv, rtl, crossings, electrical, ir (0.44% at
+81.7 mW) and gatesim. Only routing (top_layer, the 49 bond pads) and slack
+(jtag_tdo -2.11 ns in scan at the slow corner) fail, both on listed rows.
+The run was made in a copy of the project outside its usual place, so lock
+had nothing to compare with; full3 passed lock with the same limits. Its
+figures are in runs/signoff.csv.

@@ -18,4 +18,4 @@ final-6,final,0.463,0.00,0.092,0,0,2643407,current RTL; straps cut at the notch 
 route-6,global route,-1.715,-11.69,-0.12,0,,2642766,new RTL (TDO reset synchronizer); stopped by the route stage's gate: logic in the channels between macro columns
 route-7,detailed route,0.378,0.00,0.094,0,298,2646874,soft blockages over the channels; 298 supply via violations on the new pad connections
 final-7,final,0.378,0.00,0.094,0,0,2646874,pad connections kept 3 um from other supply wires; fill on the 5 nm grid; sign-off full3
-final-8,final,0.371,0.00,0.094,0,0,2646879,final-7 with 15% capacitance and slew margin in the repair on extracted wires; fill in tiles in parallel
+final-8,final,0.371,0.00,0.094,0,0,2646879,final-7 with 15% capacitance and slew margin in the repair on extracted wires; fill in tiles in parallel; sign-off full4 OPEN (jtag_tdo and the tool row only)
