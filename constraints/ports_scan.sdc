@@ -20,5 +20,5 @@ set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
 set_input_delay -clock clk_tck -max 20.0 $jtag_inputs
 set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
 
-set_output_delay -clock clk_tck -max 20.0 [get_ports jtag_tdo]
+set_output_delay -clock clk_tck -max 15.0 [get_ports jtag_tdo]
 set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]

@@ -21,8 +21,10 @@ role = "fast"
 # 2% at 1.25 times the worse workload's power, since a static drop scales with current
 ir_drop_pct = 1.6
 
+# Signals run on Metal1 to Metal5. The routing check's top layer counts ports,
+# and this die's ports are its bond pads on TopMetal2, so the signal-layer rule
+# is the goal on signal wire above Metal5 at the end of this file.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -81,15 +83,15 @@ modes = ["func", "bist"]
 output_ns = [0.0, 5.3]
 against = "pin"
 
-# JTAG
+# JTAG: TCK runs at 20 MHz in every mode, and TDO leaves on the falling edge
 [[timing.port]]
 name = ["jtag_*"]
-modes = ["func", "bist"]
+modes = ["func", "bist", "scan_shift", "scan_capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 15.0]
 against = "pin"
 
-# every port in scan shift and capture
+# every other port in scan shift and capture
 [[timing.port]]
 name = ["*"]
 modes = ["scan_shift", "scan_capture"]
@@ -111,3 +113,17 @@ max = 4800
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# signal routing on Metal1 to Metal5: the signal wire on TopMetal1 and
+# TopMetal2 is the total less that on the five lower layers (the margin
+# covers the rounding of six figures)
+[[goal]]
+figure = "signal_wire_above_metal5_um"
+value = "wire_length_um - wire_length_Metal1_um - wire_length_Metal2_um - wire_length_Metal3_um - wire_length_Metal4_um - wire_length_Metal5_um"
+max = 5.0
+
+# die outline at RTL freeze, from 54% utilization outside macros, halos and
+# the notch: 2,990.40 by 2,668.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 7980500
