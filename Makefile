@@ -43,9 +43,11 @@ ci: model check-cases signoff-function place check-floorplan test-floorplan-chec
   equivalence test-equivalence early
 
 # the whole sign-off, from a clean checkout to GDS, then the project's own
-# checks of what the sign-off command does not measure
+# checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add
+# --record or --release)
+SIGNOFF_FLAGS ?=
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/pamlico_tx
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pamlico_tx
 	$(MAKE) --no-print-directory own-checks
 
 own-checks: scan-chains scan-sim bist-sim four-state physchecks

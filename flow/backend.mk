@@ -2,6 +2,7 @@
 
 CTS_DB := build/cts/pamlico_tx.odb
 ROUTE_DB := build/route/pamlico_tx.odb
+ECO_DB := build/eco/pamlico_tx.odb
 FINAL_DEF := build/final/pamlico_tx.def
 FINAL_GDS := build/final/pamlico_tx.gds
 LAYOUT_IMAGE := doc/layout.png
@@ -11,13 +12,16 @@ PINNED := taskset -c 0-$(shell expr $(THREADS) - 1)
 
 BACKEND_TCL = flow/settings.tcl flow/checks.tcl flow/modes.tcl flow/reports.tcl
 CTS_INPUTS = $(PLACE_DB) $(FLOW_SDC) $(BACKEND_TCL) flow/cts.tcl
+EXTRACT_FILES = flow/extract.tcl scripts/scale_spef.py
 ROUTE_INPUTS = $(CTS_DB) $(FLOW_SDC) $(BACKEND_TCL) flow/route.tcl
-FINAL_INPUTS = $(ROUTE_DB) $(FLOW_SDC) $(BACKEND_TCL) flow/finish.tcl
+ECO_INPUTS = $(ROUTE_DB) $(FLOW_SDC) $(BACKEND_TCL) $(EXTRACT_FILES) flow/eco.tcl
+FINAL_INPUTS = $(ECO_DB) $(FLOW_SDC) $(BACKEND_TCL) $(EXTRACT_FILES) flow/finish.tcl
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_GDS) $(LAYOUT_IMAGE)
 
 build/cts/inputs.sha256: $(PLACE_DEF) flow-force
@@ -26,7 +30,10 @@ build/cts/inputs.sha256: $(PLACE_DEF) flow-force
 build/route/inputs.sha256: $(CTS_DB) flow-force
 	$(call content_stamp,$(ROUTE_INPUTS))
 
-build/final/inputs.sha256: $(ROUTE_DB) flow-force
+build/eco/inputs.sha256: $(ROUTE_DB) flow-force
+	$(call content_stamp,$(ECO_INPUTS))
+
+build/final/inputs.sha256: $(ECO_DB) flow-force
 	$(call content_stamp,$(FINAL_INPUTS))
 
 # GDS: the cells' layouts, the kit's seal ring, our density fill in tiles,

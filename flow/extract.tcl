@@ -4,7 +4,7 @@
 # and extraction counts its stacked plates as 1.6 pF of load. We leave these
 # nets out of the SPEF, as an extraction of wires alone does. Options that the
 # layout tool needs beyond OpenROAD's come from the PRE_EXTRACT_TCL hook.
-proc read_extraction {spef} {
+proc extract_wires {spef} {
   set extract_args {}
   if {[info exists ::env(PRE_EXTRACT_TCL)]} {
     source $::env(PRE_EXTRACT_TCL)
@@ -26,5 +26,21 @@ proc read_extraction {spef} {
   }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules {*}$extract_args
   write_spef -nets [get_nets $wired_nets] $spef
+}
+
+proc read_extraction {spef} {
+  extract_wires $spef
   read_spef $spef
+}
+
+# Sign-off extracts the nominal capacitance and times the slow corner with
+# 1.12 times it and the fast corner with 0.88 times it. The scenes take
+# these copies when they are made, so this comes before flow/modes.tcl.
+proc read_corner_extraction {stem} {
+  extract_wires $stem.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    exec python3 scripts/scale_spef.py $stem.spef $factor $stem.$corner.spef
+    read_spef -name $corner $stem.$corner.spef
+    dict set ::corner_spef $corner $corner
+  }
 }

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/extract.tcl
 set_thread_count $thread_count
 
 read_lef $tech_lef
@@ -11,15 +12,7 @@ foreach lef $cell_lefs {
 foreach lib $slow_libs {
   read_liberty $lib
 }
-read_db build/route/$design.odb
-set_mode func
-set clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-source flow/modes.tcl
-add_test_modes
-source flow/reports.tcl
-source $platform/setRC.tcl
+read_db build/eco/$design.odb
 
 check_placement -verbose
 check_antennas -report_file build/final/antenna.rpt
@@ -31,7 +24,14 @@ write_db build/final/$design.odb
 write_def build/final/$design.def
 write_verilog build/final/$design.v
 
-# extracted timing
-source flow/extract.tcl
-read_extraction build/final/$design.spef
+# extracted timing, as at sign-off
+read_corner_extraction build/final/$design
+set_mode func
+set clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+source flow/modes.tcl
+add_test_modes
+source flow/reports.tcl
+source $platform/setRC.tcl
 report_stage build/final

@@ -31,8 +31,16 @@ read_db $::env(HANDOFF_LAYOUT)
 
 # parasitics
 set out $::env(HANDOFF_DIR)
+# The extraction rules are nominal. The corner's copy carries 1.12 times the
+# capacitance at the slow corner and 0.88 times at the fast one, as sign-off
+# times them.
 source flow/extract.tcl
-read_extraction $out/${design}_$corner.spef
+set factors {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+extract_wires $out/${design}_nominal_$corner.spef
+exec python3 scripts/scale_spef.py $out/${design}_nominal_$corner.spef [dict get $factors $corner] \
+  $out/${design}_$corner.spef
+file delete $out/${design}_nominal_$corner.spef
+read_spef $out/${design}_$corner.spef
 
 # timing model of the functional mode
 read_sdc $::env(HANDOFF_SDC)

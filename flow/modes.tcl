@@ -10,9 +10,18 @@ foreach lib $fast_libs {
   read_liberty $lib
 }
 
+# Once the wires are extracted, each scene takes the copy of its corner
+# (read_corner_extraction), which must be read before the scenes are made.
+proc corner_parasitics {corner} {
+  if {[info exists ::corner_spef]} {
+    return [list -spef [dict get $::corner_spef $corner]]
+  }
+  return {}
+}
+
 # The functional mode is read and checked by the stage itself.
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
+define_scene func_slow -mode func -liberty $slow_libs {*}[corner_parasitics slow]
+define_scene func_fast -mode func -liberty $fast_libs {*}[corner_parasitics fast]
 set scene_names {func_slow func_fast}
 
 # The test modes join for hold, since scan shift times the chains across the
@@ -24,8 +33,8 @@ proc add_test_modes {} {
     read_sdc -mode $mode constraints/$mode.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
-    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs {*}[corner_parasitics slow]
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs {*}[corner_parasitics fast]
     lappend ::scene_names ${mode}_slow ${mode}_fast
   }
   set_mode func

@@ -61,8 +61,7 @@ repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement -verbose
 
 # Filler cells go in before detailed routing, so that the router sees their
-# Metal1 rails. Decap cells stay out because they break the kit's M1.b rule.
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Metal1 rails.
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
@@ -70,35 +69,8 @@ write_db build/route/$design.global.odb
 
 # detailed route
 detailed_route -output_drc build/route/drc.rpt -droute_end_iter 64 -verbose 1
-write_db build/route/$design.detailed.odb
 
-# repair on extracted wires
-# Long routed nets can load a small driver far beyond its estimate (0.21 pF
-# on a size-1 flop cost 0.25 ns), so we repair once on the extraction and let
-# the router finish the nets that changed. The fillers make way meanwhile.
-# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
-# which this extraction gives, so the repair keeps 15% of each capacitance
-# and slew limit in hand (a buffer at 296 fF here read 331.6 fF against 300
-# at sign-off, run full3).
-add_test_modes
-source flow/extract.tcl
-read_extraction build/route/$design.spef
-remove_fillers
-global_route -start_incremental
-repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc build/route/drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $filler_cells
-global_connect
 check_placement -verbose
 check_antennas -report_file build/route/antenna.rpt
 check_supplies
-
-read_extraction build/route/$design.spef
-report_stage build/route
-
 write_db build/route/$design.odb
-write_def build/route/$design.def

@@ -101,6 +101,9 @@ set site CoreSite
 set signal_layers Metal2-Metal5
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
+# Decap cells stay out of the fill because they break the kit's M1.b rule.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # power grid
 set rail_width 0.44
 set macro_strap {width 2.0 pitch 20.0 offset 6.0}

@@ -19,3 +19,5 @@ route-6,global route,-1.715,-11.69,-0.12,0,,2642766,new RTL (TDO reset synchroni
 route-7,detailed route,0.378,0.00,0.094,0,298,2646874,soft blockages over the channels; 298 supply via violations on the new pad connections
 final-7,final,0.378,0.00,0.094,0,0,2646874,pad connections kept 3 um from other supply wires; fill on the 5 nm grid; sign-off full3
 final-8,final,0.371,0.00,0.094,0,0,2646879,final-7 with 15% capacitance and slew margin in the repair on extracted wires; fill in tiles in parallel; sign-off full4 OPEN (jtag_tdo and the tool row only)
+final-9,final,0.026,0.00,0.096,0,0,2648097,repair on extracted wires moved to the ECO stage at sign-off's 1.12/0.88 capacitance; setup repair sized 475 cells down and slowed the multiplier paths
+final-10,final,0.448,0.00,0.096,0,0,2646761,ECO setup repair sizes up only; 22 cells up and 79 hold buffers; bist +0.048 slow
