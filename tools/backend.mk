@@ -1,6 +1,6 @@
 # Rules of flow/backend.mk that run laypnr: clock trees, routing, final database
 
-ROUTE_INPUTS += tools/hooks/extract.tcl
+ECO_INPUTS += tools/hooks/extract.tcl
 FINAL_INPUTS += tools/hooks/extract.tcl
 
 $(CTS_DB): build/cts/inputs.sha256
@@ -10,11 +10,17 @@ $(CTS_DB): build/cts/inputs.sha256
 	cat build/cts/summary.rpt
 
 $(ROUTE_DB): build/route/inputs.sha256
-	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
-	  $(PINNED) $(LAYPNR) -exit flow/route.tcl > build/route/route.log 2>&1 \
+	$(PINNED) $(LAYPNR) -exit flow/route.tcl > build/route/route.log 2>&1 \
 	  || { tail -n 30 build/route/route.log; exit 1; }
 	grep -h "^Violations left\|ANT-0002" build/route/route.log || true
-	cat build/route/summary.rpt
+	cat build/route/global/summary.rpt
+
+$(ECO_DB): build/eco/inputs.sha256
+	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
+	  $(PINNED) $(LAYPNR) -exit flow/eco.tcl > build/eco/eco.log 2>&1 \
+	  || { tail -n 30 build/eco/eco.log; exit 1; }
+	grep -h "^Violations left\|ANT-0002" build/eco/eco.log || true
+	cat build/eco/before/summary.rpt
 
 $(FINAL_DEF): build/final/inputs.sha256
 	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \

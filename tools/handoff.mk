@@ -8,7 +8,7 @@ $(HANDOFF_VIEWS) &: $(FINAL_DEF) $(FLOW_SDC) flow/settings.tcl flow/checks.tcl f
 
 # one session for each corner
 $(HANDOFF_DIR)/pamlico_tx_%.lib $(HANDOFF_DIR)/pamlico_tx_%.spef: $(FINAL_DEF) $(HANDOFF_LOG)/func_model.sdc \
-  flow/settings.tcl flow/extract.tcl tools/hooks/extract.tcl flow/handoff_model.tcl
+  flow/settings.tcl flow/extract.tcl scripts/scale_spef.py tools/hooks/extract.tcl flow/handoff_model.tcl
 	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
 	  HANDOFF_SDC=$(HANDOFF_LOG)/func_model.sdc PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
 	  $(PINNED) $(LAYPNR) -exit flow/handoff_model.tcl > $(HANDOFF_LOG)/model_$*.log 2>&1 \
