@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before the RTL by engineers who had no part in it and
-who worked concrete cases through it. A second reading of the plan added four
-more cases. Each finding below changed the plan or the specification, and
-each names the test or run that covers it.
+Before the RTL was written, the plan was read against the requirements, and
+concrete cases (frame sizes, tone maps, clock ratios and test sequences) were
+worked through it. A second reading of the plan added four more cases. Each
+finding below changed the plan or the specification, and each names the test
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
