@@ -14,6 +14,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/physchecks.mk
+include flow/formal.mk
 
 # reference model, schedule and generated cases
 model:

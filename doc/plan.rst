@@ -140,7 +140,7 @@ gated core branch in the bist mode through a wrapped clock mux.
 Floorplan
 ---------
 
-The core is about 2,250 by 1,770 um, with the northeast 30% of its width and
+The core is 2,250.24 by 1,927.80 um, with the northeast 30% of its width and
 35% of its height left empty for the DAC of the next revision (no rows, cells,
 macros, signal routing or grid). The bottom band holds three two-port macros
 in a row with their halos (3 x 725.5 um), which sets the width.
@@ -169,11 +169,66 @@ their Metal2 pins are reached vertically. Halos are 20 um.
 Area
 ----
 
-The macros take 1.497 mm2 and their halos 0.404 mm2. The core of 2,250 by
-1,770 um less the notch (675 by 620 um) is 3.564 mm2, which leaves 1.664 mm2
-for standard cells. At 54% utilization that is 0.898 mm2 of cells, the
-estimate for 33,000 cells after scan, the trees and repair. The outline is
-fixed from the measured cell area at RTL freeze.
+Synthesis of the frozen RTL gives 67,632 cells and 7,649 flops, with
+3.396 mm2 of cells, macros and pads. The table splits them by unit. The
+transform alone is about 33,000 cells: each of its three lanes has a complex
+multiplier of four full 16 by 16 products, and three lanes are what holds the
+sustained set (two would still leave about 61,500 cells). The first estimate
+of 33,000 cells for the whole die was therefore low, and the planned size is
+the measured one.
+
+.. made by scripts/area_by_unit.py from build/synth/pamlico_tx.v
+
+============================  ======  =====  ===============  ==========  ======
+Unit                           Cells  Flops  Macros and pads  Area (um2)   Share
+============================  ======  =====  ===============  ==========  ======
+``pads``                          67      0               67     964,800   28.4%
+``u_fft_ram0 to u_fft_ram3``       4      0                4     602,601   17.7%
+``u_ob_ram0 to u_ob_ram2``         3      0                3     451,950   13.3%
+``u_fft``                     33,353  2,273                0     405,144   11.9%
+``u_mapper``                  12,684  1,419                0     174,650    5.1%
+``u_tc_ram``                       1      0                1     150,650    4.4%
+``u_tm_ram``                       1      0                1     150,102    4.4%
+``u_ci_ram0 to u_ci_ram1``         2      0                2     141,700    4.2%
+``u_out_copy``                 7,147  1,005                0     104,518    3.1%
+``u_out_reader``               4,885    499                0      65,166    1.9%
+``u_mbist``                    2,035    913                0      56,012    1.6%
+``u_chan_intlv``               2,457    466                0      40,619    1.2%
+``u_turbo_enc``                2,167    488                0      38,934    1.1%
+``u_mac_rx``                     971    176                0      15,683    0.5%
+``u_reg_file``                   838    162                0      14,300    0.4%
+``u_spi_target``                 437    100                0       7,802    0.2%
+``u_jtag_tap``                   312     98                0       6,611    0.2%
+``u_scrambler``                  244     40                0       3,808    0.1%
+``u_clock_div3``                   5      3                0         174    0.0%
+``u_reset_core``                   6      2                0         149    0.0%
+``u_reset_sample``                 3      2                0         118    0.0%
+``u_reset_mac``                    3      2                0         118    0.0%
+``u_core``                         2      1                0          56    0.0%
+``u_ob_clock_mux``                 3      0                0          44    0.0%
+``u_ram_clock_gate``               2      0                0          36    0.0%
+============================  ======  =====  ===============  ==========  ======
+Total                         67,632  7,649               78   3,395,746  100.0%
+============================  ======  =====  ===============  ==========  ======
+
+Of the 67,632 cells, 7,753 carry their unit in their instance name. The synthesis named the other 59,879 afresh, so each goes to the unit that most of its loads belong to (56,907), or, where it drives only memories and pads, to the unit that drives most of its inputs (2,972). 275 of them (2,070 um2) have loads in more than one unit.
+
+The outline was frozen at RTL freeze from these figures. The floorplan
+takes the standard cells of synthesis (934,269 um2), adds the exact growth
+of the scan swap (111,027 um2) and 2% for repair buffers, and so plans
+1,066,202 um2 of placed cells. At 54% utilization they need 1,974,448 um2 of
+free area. The macros with their 20 um halos take 1,900,540 um2, and the
+notch takes 30% of the width and 35% of the height. With the width fixed at
+2,250.24 um by the bottom band, the core height is
+
+.. code-block:: text
+
+    (1,066,202 / 0.54 + 1,900,540) / (2,250 x (1 - 0.30 x 0.35)) = 1,924.3 um
+
+which rounds up to 510 rows, 1,927.80 um. The pad ring adds 370.08 um on
+each side (70 um to the seal ring, the 70 um bond pad, the 180 um pad cell and
+50 um to the core), so the die is 2,990.40 by 2,668.68 um (7.98 mm2). Placed,
+the cells take 55.7% of the free area (final-10).
 
 Power
 -----
