@@ -5,8 +5,8 @@
 CHECK_NETLIST ?= build/final/pamlico_tx.v
 CHECK_DIR := build/testsim
 CHAINS_JSON := $(CHECK_DIR)/chains.json
-CHAINS_ARGS := $(CHECK_DIR)/chains.f
 CHAINS_DOC := doc/scan_chains.rst
+TEST_DOC := doc/test.rst
 
 # models of the kit's cells, pads and memories, and of the bond pad
 SIM_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
@@ -21,11 +21,14 @@ SIM_MODELS := \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   tests/gatesim/bondpad_70x70.v
 
-# scan shift: SCAN_NETLIST and SCAN_RUN let a test run a changed copy
+# scan test from these random starts: SCAN_NETLIST and SCAN_RUN let a test
+# run a changed copy against the chains of the checked netlist
 SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_RUN ?= $(CHECK_DIR)/scan
+SCAN_SEEDS ?= 1 2 3
 
-# the top-level testbench's run with the memory test, from these random starts
+# the top-level testbench's run with the memory test, and the test
+# description's memory-test rows, from these random starts
 BIST_TEST ?= host
 BIST_SEEDS ?= 1 2 3
 BIST_RUN := $(CHECK_DIR)/bist
@@ -35,20 +38,36 @@ FOURSTATE_RTL ?= rtl
 FOURSTATE_RUN ?= $(CHECK_DIR)/fourstate
 FOURSTATE_SEEDS ?= 1 2 3
 
-.PHONY: scan-chains scan-sim scan-sim-run bist-sim four-state four-state-rtl four-state-netlist \
-  test-scan-break test-four-state
+.PHONY: scan-chains scan-bench scan-sim scan-sim-run test-doc bist-sim four-state four-state-rtl \
+  four-state-netlist test-scan-break test-tap-check test-four-state
 
 # each netlist comes with its stage's DEF
 build/place/pamlico_tx.v: build/place/pamlico_tx.def
 build/final/pamlico_tx.v: build/final/pamlico_tx.def
 
 scan-chains: $(CHECK_NETLIST)
-	python3 scripts/scan_chains.py $(CHECK_NETLIST) --json $(CHAINS_JSON) --plusargs $(CHAINS_ARGS) \
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) --json $(CHAINS_JSON) \
 	  --doc $(CHAINS_DOC) --command "make scan-chains CHECK_NETLIST=$(CHECK_NETLIST)"
 
-scan-sim: scan-chains
+# The testbench takes the chain order and the tester cycle from the chain
+# description, through an include written next to its run.
+scan-bench:
+	mkdir -p $(SCAN_RUN)
+	python3 scripts/scan_bench.py $(CHAINS_JSON) $(SCAN_RUN)/scan_chains.svh
 
-bist-sim: $(CHECK_NETLIST)
+scan-sim: scan-chains
+	$(MAKE) --no-print-directory scan-sim-run
+
+scan-sim-run: scan-bench
+
+# The test description is read from the RTL and checked on the netlist's TAP.
+# Its memory-test rows go to the simulation, so the two cannot differ.
+test-doc: scan-chains
+	mkdir -p $(BIST_RUN)
+	python3 scripts/test_doc.py $(CHECK_NETLIST) --chains $(CHAINS_JSON) --doc $(TEST_DOC) \
+	  --vectors $(BIST_RUN)/bist_tap.svh --command "make test-doc CHECK_NETLIST=$(CHECK_NETLIST)"
+
+bist-sim: $(CHECK_NETLIST) test-doc
 
 four-state: four-state-rtl four-state-netlist
 
@@ -56,7 +75,10 @@ four-state-netlist: $(CHECK_NETLIST)
 
 # each check once on a broken input
 test-scan-break: scan-chains
-	bash tests/scan/test_broken_chain.sh $(CHECK_NETLIST)
+	bash tests/scan/test_broken_chain.sh $(CHECK_NETLIST) $(CHAINS_JSON) $(CHECK_DIR)/broken
+
+test-tap-check: scan-chains
+	bash tests/scan/test_tap_mismatch.sh $(CHECK_NETLIST) $(CHAINS_JSON) $(CHECK_DIR)/tap_mismatch
 
 test-four-state:
 	bash tests/fourstate/test_lost_reset.sh

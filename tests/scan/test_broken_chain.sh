@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# The scan shift simulation must fail on a netlist with one scan connection cut
+# The scan simulation must fail on a netlist with one scan connection cut
 set -euo pipefail
 cd "$(dirname "$0")/.."/..
 
 netlist=${1:-build/final/pamlico_tx.v}
-chains=build/testsim/chains.json
-broken=build/testsim/broken
+chains=${2:-build/testsim/chains.json}
+broken=${3:-build/testsim/broken}
 chain=3
 
 rm -rf "$broken"
@@ -20,7 +20,8 @@ import re
 import sys
 
 netlist, chains, chain, out = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
-flops = json.load(open(chains))["chains"][chain]["flops"]
+elements = json.load(open(chains))["chains"][chain]["elements"]
+flops = [element for element in elements if element["kind"] == "flop"]
 flop = flops[len(flops) // 2]["name"]
 
 text = open(netlist).read()
@@ -36,7 +37,8 @@ print(f"cut the scan input of {flop}, position {len(flops) // 2 + 1} of chain {c
 EOF
 
 log=$broken/scan_sim.log
-if make --no-print-directory scan-sim-run SCAN_NETLIST="$broken/pamlico_tx.v" SCAN_RUN="$broken" > "$log" 2>&1; then
+if make --no-print-directory scan-sim-run SCAN_NETLIST="$broken/pamlico_tx.v" SCAN_RUN="$broken" \
+  CHAINS_JSON="$chains" SCAN_SEEDS=1 > "$log" 2>&1; then
   echo "the scan simulation passed on the cut chain"
   echo "0 passed, 1 failed"
   exit 1
