@@ -7,7 +7,7 @@ FINAL_SPEF ?= $(FINAL_DEF:.def=.spef)
 PHYSCHECK_DIR := build/physchecks
 LAYOUT_FILES = LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(FINAL_SPEF)
 
-.PHONY: physchecks check-skew check-tm2 check-bist-drop test-physchecks
+.PHONY: physchecks check-skew check-tm2 check-bist-drop bist-activity test-physchecks
 
 physchecks: check-skew check-tm2 check-bist-drop
 
@@ -34,18 +34,38 @@ check-tm2: $(FINAL_GDS)
 	python3 scripts/check_tm2.py $(FINAL_GDS) --report $(PHYSCHECK_DIR)/tm2_violations.txt
 
 # static drop with the memory test on every macro
-check-bist-drop: $(FINAL_DEF)
-	@mkdir -p $(PHYSCHECK_DIR)/drop
-	$(LAYOUT_FILES) DROP_DIR=$(PHYSCHECK_DIR)/drop $(OPENROAD) -exit -no_init scripts/check_bist_drop.tcl \
-	  > $(PHYSCHECK_DIR)/drop/drop.log 2>&1 \
-	  || { cat $(PHYSCHECK_DIR)/drop/drop.rpt 2>/dev/null || tail -n 20 $(PHYSCHECK_DIR)/drop/drop.log; exit 1; }
-	cat $(PHYSCHECK_DIR)/drop/drop.rpt
+# The activity comes from a simulation of the test on the final netlist, which
+# must be the netlist of FINAL_DEF. The simulator counts the toggles of the
+# nets, and the pin file carries them onto the cells' pins for the power.
+DROP_DIR = $(PHYSCHECK_DIR)/drop
+BIST_ACTIVITY_DIR = $(DROP_DIR)/sim
+BIST_ACTIVITY_SEED ?= 1
+BIST_START_NS := 20000
+BIST_NET_SAIF = $(BIST_ACTIVITY_DIR)/nets.saif
+BIST_PIN_SAIF = $(DROP_DIR)/pins.saif.gz
+BIST_SCOPE := bist_power_tb/dut
+DROP_FILES = $(LAYOUT_FILES) BIST_SAIF=$(BIST_PIN_SAIF) BIST_SAIF_SCOPE=$(BIST_SCOPE) \
+  BIST_SIM_LOG=$(BIST_ACTIVITY_DIR)/sim.log
+
+bist-activity: $(CHECK_NETLIST)
+
+$(BIST_PIN_SAIF): bist-activity scripts/saif_to_pins.py
+	python3 scripts/saif_to_pins.py --netlist $(CHECK_NETLIST) --top pamlico_tx --saif $(BIST_NET_SAIF) \
+	  --scope $(BIST_SCOPE) --out $@
+
+check-bist-drop: $(BIST_PIN_SAIF) $(FINAL_DEF)
+	@mkdir -p $(DROP_DIR)
+	rm -f $(DROP_DIR)/drop.rpt
+	$(DROP_FILES) DROP_DIR=$(DROP_DIR) $(OPENROAD) -exit -no_init scripts/check_bist_drop.tcl \
+	  > $(DROP_DIR)/drop.log 2>&1 \
+	  || { cat $(DROP_DIR)/drop.rpt 2>/dev/null || tail -n 20 $(DROP_DIR)/drop.log; exit 1; }
+	cat $(DROP_DIR)/drop.rpt
 
 # No SDC in constraints/ limits the slew on clock paths
 # (set_max_transition -clock_path), so there is no clock slew check here.
 
 # Each check must fail on a bad input.
-test-physchecks: $(FINAL_DEF)
+test-physchecks: $(FINAL_DEF) $(BIST_PIN_SAIF)
 	python3 tests/test_check_tm2.py
 	$(LAYOUT_FILES) bash tests/test_check_skew.sh
-	$(LAYOUT_FILES) bash tests/test_check_bist_drop.sh
+	$(DROP_FILES) DROP_TEST_DIR=$(PHYSCHECK_DIR)/test_drop bash tests/test_check_bist_drop.sh
