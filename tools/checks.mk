@@ -7,12 +7,13 @@ POPPY_COMMON = --timescale 1ns/1ps +define+FUNCTIONAL --threads $(POPPY_THREADS)
 # Netlists run in zero delay from the kit's models, so timing checks stay off.
 POPPY_NETLIST = $(POPPY_COMMON) -nospecify
 
-scan-sim scan-sim-run:
-	mkdir -p $(SCAN_RUN)
-	$(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
-	  -f $(CHAINS_ARGS) --top scan_shift_tb --seed 1 > $(SCAN_RUN)/sim.log 2>&1 \
-	  || { grep -v "warning:" $(SCAN_RUN)/sim.log | tail -n 20; exit 1; }
-	grep -E "^chain|^SCAN" $(SCAN_RUN)/sim.log
+scan-sim-run:
+	for seed in $(SCAN_SEEDS); do \
+	  $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv +incdir+$(SCAN_RUN) \
+	    --top scan_shift_tb --seed $$seed -initreg random:$$seed > $(SCAN_RUN)/seed_$$seed.log 2>&1 \
+	    || { grep -v "warning:" $(SCAN_RUN)/seed_$$seed.log | tail -n 20; exit 1; }; \
+	  echo "seed $$seed:"; grep -E "^start|^chain|^capture|^SCAN" $(SCAN_RUN)/seed_$$seed.log; \
+	done
 
 # The flops start from random values, as on a powered die, and the memories
 # start unknown.
@@ -23,6 +24,10 @@ bist-sim:
 	    --seed $$seed -initreg random:$$seed +test=$(BIST_TEST) +seed=$$seed > $(BIST_RUN)/seed_$$seed.log 2>&1 \
 	    || { grep -v "warning:" $(BIST_RUN)/seed_$$seed.log | tail -n 20; exit 1; }; \
 	  echo "seed $$seed: $$(grep -h "^FIGURE\|^BENCH" $(BIST_RUN)/seed_$$seed.log | tr '\n' ' ')"; \
+	  $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) tests/scan/bist_tap_tb.sv +incdir+$(BIST_RUN) \
+	    --top bist_tap_tb --seed $$seed -initreg random:$$seed > $(BIST_RUN)/tap_$$seed.log 2>&1 \
+	    || { grep -v "warning:" $(BIST_RUN)/tap_$$seed.log | tail -n 20; exit 1; }; \
+	  echo "seed $$seed: $$(grep -h "^BIST TAP" $(BIST_RUN)/tap_$$seed.log | tr '\n' ' ')"; \
 	done
 
 # The MAC clock divider has no reset, so its registers alone start from
@@ -54,3 +59,15 @@ four-state-netlist:
 	    || { grep -v "warning:" $(FOURSTATE_RUN)/netlist_$$seed.log | tail -n 20; exit 1; }; \
 	  echo "seed $$seed: $$(grep -h "^FOURSTATE" $(FOURSTATE_RUN)/netlist_$$seed.log)"; \
 	done
+
+# Activity of the memory test for the drop check. The bench starts the test at
+# BIST_START_NS and ends the run when it is done. The count starts at that time,
+# given in ticks of 1 ps, so it covers the march alone.
+bist-activity:
+	mkdir -p $(BIST_ACTIVITY_DIR)
+	$(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) tests/power/bist_power_tb.sv --top bist_power_tb \
+	  --seed $(BIST_ACTIVITY_SEED) -initreg random:$(BIST_ACTIVITY_SEED) +seed=$(BIST_ACTIVITY_SEED) \
+	  +start_ns=$(BIST_START_NS) --activity $(BIST_NET_SAIF) --activity-scope bist_power_tb.dut \
+	  --activity-from $(BIST_START_NS)000 > $(BIST_ACTIVITY_DIR)/sim.log 2>&1 \
+	  || { grep -v "warning:" $(BIST_ACTIVITY_DIR)/sim.log | tail -n 20; exit 1; }
+	grep -h "^WINDOW\|^BIST_POWER" $(BIST_ACTIVITY_DIR)/sim.log
