@@ -41,7 +41,7 @@ early: place
 
 # what every landing runs
 ci: model check-cases signoff-function place check-floorplan test-floorplan-check \
-  equivalence test-equivalence early
+  equivalence test-equivalence early test-pad-table test-handoff-manifest
 
 # the whole sign-off, from a clean checkout to GDS, then the project's own
 # checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add

@@ -1,16 +1,17 @@
 name,figure,value
 pamlico_tx,bench_bist_cycles,10271
 pamlico_tx,bench_symbol_cycles,4199
-pamlico_tx,cell_area_um2,1.14988e+06
+pamlico_tx,cell_area_um2,1.14976e+06
 pamlico_tx,core_area_um2,4.33801e+06
 pamlico_tx,die_area_um2,7.98042e+06
 pamlico_tx,excepted_endpoints,2300
 pamlico_tx,exceptions,32
-pamlico_tx,hold_slack_ns,0.100519
+pamlico_tx,hold_slack_ns,0.066104
 pamlico_tx,max_delays_ns,8
 pamlico_tx,period_ns,8.695
-pamlico_tx,power_mw,81.6941
-pamlico_tx,setup_slack_ns,-2.1114
+pamlico_tx,power_mw,81.6889
+pamlico_tx,setup_slack_ns,0.033729
+pamlico_tx,signal_wire_above_metal5_um,-2.32831e-10
 pamlico_tx,synth_cells,67603
 pamlico_tx,timed_endpoints,53972
-pamlico_tx,wire_length_um,4.50446e+06
+pamlico_tx,wire_length_um,4.49374e+06
