@@ -53,8 +53,9 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py scripts/density_fill.py
 	$(KIT_SCRIPT)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal build/final/density_fill.gds \
 	  > build/final/top_metal_fill.log 2>&1
 
-$(LAYOUT_IMAGE): $(FINAL_DEF) scripts/layout_picture.tcl
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > build/final/picture.log 2>&1
+# picture of the sealed layout without fill, macros named
+$(LAYOUT_IMAGE): $(FINAL_GDS) $(FINAL_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py build/final/sealed.gds $(FINAL_DEF) $@ > build/final/picture.log 2>&1 \
+	  || { cat build/final/picture.log; exit 1; }
 
 include tools/backend.mk

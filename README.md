@@ -111,7 +111,9 @@ The project needs these installed tools:
 - The team's synthesis, layout, simulation and equivalence tools. Their
   versions, commands and the step each one runs are in
   [tools/README.rst](tools/README.rst).
-- OpenROAD (pictures), KLayout with Python (GDS merge, fill, seal ring),
+- OpenROAD (skew, drop and power checks), KLayout with Python (GDS merge,
+  fill, seal ring, pictures, pad table), Yosys with SymbiYosys (the mutant
+  proof),
   Verilator, Python 3 with NumPy, GNU make.
 - The IHP SG13G2 PDK under `$PDK_ROOT` (standard cells, I/O cells, SRAM
   macros).
