@@ -18,7 +18,7 @@ Die and pads
 The die is 2,990.40 by 2,668.68 um (7.98 mm2), with the origin of the GDS,
 the LEF and the pad table at its south-west corner. The outline was fixed at RTL freeze from 54%
 utilization outside the macros. The core inside the pad ring is 2,250.24 by
-1,927.80 um (final-8), and its north-east corner is kept empty for the DAC of
+1,927.80 um, and its north-east corner is kept empty for the DAC of
 the next revision.
 
 The kit's seal ring lies inside the die outline. Its metal ring runs from
@@ -74,9 +74,10 @@ because the core's north-east corner is kept free. Every supply pad must be
 bonded, because the grid was analysed fed at all six VDD and all six VSS pads.
 
 At the full 1024-QAM workload the core draws 81.7 mW, with a static drop of
-0.44% (5.3 mV) fed at the pads (sign-off run full4 on final-8). A memory test
-on every macro is estimated at 145.2 mW, with 4.8 mW more in the pads and a
-logic activity of 0.1 assumed (project checks on final-8). The pads' own
+0.44% on VDD and 0.37% on VSS fed at the pads (sign-off run pre10 on
+final-10). The memory test on every macro draws 99.0 mW in the core
+(simulated on the final netlist, with 2.6 mW more in the pads), with a drop
+of 1.03% on VDD and 0.83% on VSS (project checks on final-10). The pads' own
 current and the IOVDD and IOVSS nets were not analysed.
 
 Clocks
@@ -244,7 +245,7 @@ Memory test
 BIST is started over JTAG (instruction 0b0100, a one shifted in and updated)
 with test_mode low, and is polled through instruction 0b0101 or the
 BIST_STATUS register. It takes about 10,300 core cycles (10,271 in the RTL
-testbench, 10,271 to 10,272 on the final netlist of final-8). The test resets
+testbench, 10,271 to 10,272 on the final netlist of final-10). The test resets
 the datapath and the output first, and afterwards the tone maps are invalid
 and the datapath stays in reset. Software must write the maps again and clear
 CONTROL before traffic.
@@ -258,7 +259,7 @@ scan outputs: scan_in[7:0] enter on mac_data[7:0] and scan_out[7:0] leave on
 dac_data[7:0]. scan_en selects shift. The tester drives clk_core, clk_sample
 and jtag_tck with the same 50 ns waveform during shift, and holds rst_n high,
 because test_mode hands the reset pin straight to the flops. The eight
-chains hold 943 or 944 flops each, 7,551 in all (final-8), and their order,
+chains hold 943 or 944 flops each, 7,551 in all (final-10), and their order,
 clocks and lockup latches come in the scan chain files of the hand-off. The
 TAP is not on the chains and stays usable in scan mode.
 
@@ -281,12 +282,12 @@ Known limits
   pulse.
 - jtag_tdo leaves on the falling TCK edge, and the 16 mA pad alone takes
   about 4.5 ns into 10 pF at the slow corner. At 20 MHz that meets the 15 ns
-  budget above (sign-off run full4 on final-8, functional modes), and TCK
-  must not run faster.
+  budget above in every mode (sign-off run pre10 on final-10), and TCK must
+  not run faster.
 - The kit's I/O cells, bond pads, corner and filler cells and SRAM macros are
-  black boxes to the DRC and LVS decks. In full4 the DRC deck reported 818
-  markers inside them where each bond pad meets its I/O cell, and the antenna
-  check could not judge the inputs of the bond pad and the 16 mA pad for want
+  black boxes to the DRC and LVS decks. In drc10 (the DRC check of sign-off
+  on final-10) the deck reported 818 markers inside them where each bond pad
+  meets its I/O cell, and the antenna check could not judge the inputs of the bond pad and the 16 mA pad for want
   of gate areas in their LEF.
 
 Hand-off views
