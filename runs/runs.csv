@@ -1,5 +1,5 @@
 run,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,note
-place-1,detailed placement,0.30,0.00,-0.60,,,2596604,first full RTL; ideal clocks; 68,243 cells after synthesis
+place-1,detailed placement,0.30,0.00,-0.60,,,2596604,"first full RTL; ideal clocks; 68,243 cells after synthesis"
 cts-1,cts,0.251,0.00,0.034,,,2643227,setup repaired in every mode; memory-test mode chased an untimed crossing
 cts-2,cts,0.099,0.00,0.020,,,2638613,setup in the functional mode only; hold in every mode
 route-1,detailed route,0.176,0.00,-0.242,0,1,2638613,no hold repair on global routes; one supply short
@@ -21,3 +21,4 @@ final-7,final,0.378,0.00,0.094,0,0,2646874,pad connections kept 3 um from other 
 final-8,final,0.371,0.00,0.094,0,0,2646879,final-7 with 15% capacitance and slew margin in the repair on extracted wires; fill in tiles in parallel; sign-off full4 OPEN (jtag_tdo and the tool row only)
 final-9,final,0.026,0.00,0.096,0,0,2648097,repair on extracted wires moved to the ECO stage at sign-off's 1.12/0.88 capacitance; setup repair sized 475 cells down and slowed the multiplier paths
 final-10,final,0.448,0.00,0.096,0,0,2646761,ECO setup repair sizes up only; 22 cells up and 79 hold buffers; bist +0.048 slow
+release-1.0,final,0.448,0.00,0.096,0,0,2646761,"clean clone of fc34385: the DEF of final-10 rebuilt; make signoff SIGNOFF PASS (whole run, --record) and signoff run --release SIGNOFF PASS; every own check passed"
