@@ -7,10 +7,12 @@ registers are in the Pamlico-TX interface description, and what the die does
 with a frame is in the specification. This page gives what the package and
 the board must provide and what comes in the hand-off.
 
-The release is the layout of run final-10. Its hand-off manifest, kept with
-the run records, gives the size and SHA-256 digest of every view listed under
-Hand-off views below. Figures on this page that come from an earlier run name
-that run.
+Release 1.0 is the layout of run release-1.0, built from a clean checkout
+of commit fc34385 and signed off there (SIGNOFF PASS in the whole run and in
+the release run). Its layout is identical to that of the earlier run
+final-10. Its hand-off manifest, kept with the run records, gives the size
+and SHA-256 digest of every view listed under Hand-off views below. Figures
+on this page name the run that made them.
 
 Die and pads
 ------------
@@ -74,11 +76,11 @@ because the core's north-east corner is kept free. Every supply pad must be
 bonded, because the grid was analysed fed at all six VDD and all six VSS pads.
 
 At the full 1024-QAM workload the core draws 81.7 mW, with a static drop of
-0.44% on VDD and 0.37% on VSS fed at the pads (sign-off run pre10 on
-final-10). The memory test on every macro draws 99.0 mW in the core
-(simulated on the final netlist, with 2.6 mW more in the pads), with a drop
-of 1.03% on VDD and 0.83% on VSS (project checks on final-10). The pads' own
-current and the IOVDD and IOVSS nets were not analysed.
+0.44% on VDD and 0.37% on VSS fed at the pads (sign-off, release-1.0). The
+memory test on every macro draws 99.0 mW in the core (simulated on the final
+netlist, with 2.6 mW more in the pads), with a drop of 1.03% on VDD and
+0.83% on VSS (project checks, release-1.0). The pads' own current and the
+IOVDD and IOVSS nets were not analysed.
 
 Clocks
 ------
@@ -245,7 +247,7 @@ Memory test
 BIST is started over JTAG (instruction 0b0100, a one shifted in and updated)
 with test_mode low, and is polled through instruction 0b0101 or the
 BIST_STATUS register. It takes about 10,300 core cycles (10,271 in the RTL
-testbench, 10,271 to 10,272 on the final netlist of final-10). The test resets
+testbench, 10,271 to 10,272 on the final netlist of release-1.0). The test resets
 the datapath and the output first, and afterwards the tone maps are invalid
 and the datapath stays in reset. Software must write the maps again and clear
 CONTROL before traffic.
@@ -259,7 +261,7 @@ scan outputs: scan_in[7:0] enter on mac_data[7:0] and scan_out[7:0] leave on
 dac_data[7:0]. scan_en selects shift. The tester drives clk_core, clk_sample
 and jtag_tck with the same 50 ns waveform during shift, and holds rst_n high,
 because test_mode hands the reset pin straight to the flops. The eight
-chains hold 943 or 944 flops each, 7,551 in all (final-10), and their order,
+chains hold 943 or 944 flops each, 7,551 in all (release-1.0), and their order,
 clocks and lockup latches come in the scan chain files of the hand-off. The
 TAP is not on the chains and stays usable in scan mode.
 
@@ -282,13 +284,13 @@ Known limits
   pulse.
 - jtag_tdo leaves on the falling TCK edge, and the 16 mA pad alone takes
   about 4.5 ns into 10 pF at the slow corner. At 20 MHz that meets the 15 ns
-  budget above in every mode (sign-off run pre10 on final-10), and TCK must
-  not run faster.
+  budget above in every mode (sign-off, release-1.0), and TCK must not run
+  faster.
 - The kit's I/O cells, bond pads, corner and filler cells and SRAM macros are
-  black boxes to the DRC and LVS decks. In drc10 (the DRC check of sign-off
-  on final-10) the deck reported 818 markers inside them where each bond pad
-  meets its I/O cell, and the antenna check could not judge the inputs of the bond pad and the 16 mA pad for want
-  of gate areas in their LEF.
+  black boxes to the DRC and LVS decks. In the sign-off runs of release-1.0
+  the deck reported 818 markers inside them where each bond pad meets its
+  I/O cell, and the antenna check could not judge the inputs of the bond pad
+  and the 16 mA pad for want of gate areas in their LEF.
 
 Hand-off views
 --------------

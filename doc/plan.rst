@@ -228,7 +228,7 @@ notch takes 30% of the width and 35% of the height. With the width fixed at
 which rounds up to 510 rows, 1,927.80 um. The pad ring adds 370.08 um on
 each side (70 um to the seal ring, the 70 um bond pad, the 180 um pad cell and
 50 um to the core), so the die is 2,990.40 by 2,668.68 um (7.98 mm2). Placed,
-the cells take 55.7% of the free area (final-10).
+the cells take 55.7% of the free area (final-10, whose layout release-1.0 rebuilt unchanged).
 
 Power
 -----
