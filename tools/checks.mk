@@ -20,7 +20,7 @@ scan-sim-run:
 bist-sim:
 	mkdir -p $(BIST_RUN)
 	for seed in $(BIST_SEEDS); do \
-	  $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) tb/pamlico_tb.sv --top pamlico_tb \
+	  $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) $(BIST_BENCH) --top pamlico_tb \
 	    --seed $$seed -initreg random:$$seed +test=$(BIST_TEST) +seed=$$seed > $(BIST_RUN)/seed_$$seed.log 2>&1 \
 	    || { grep -v "warning:" $(BIST_RUN)/seed_$$seed.log | tail -n 20; exit 1; }; \
 	  echo "seed $$seed: $$(grep -h "^FIGURE\|^BENCH" $(BIST_RUN)/seed_$$seed.log | tr '\n' ' ')"; \
