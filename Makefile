@@ -3,9 +3,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/pamlico_tx.toml
+ECO1_CONFIG := signoff/pamlico_tx_eco1.toml
 THREADS ?= 8
 
-.PHONY: all model cases check-cases bench signoff-function early ci signoff own-checks clean
+.PHONY: all model cases check-cases bench bench-1.1 signoff-function early ci signoff signoff-1.0 \
+  own-checks own-checks-1.1 clean
 
 all: ci
 
@@ -15,6 +17,7 @@ include flow/handoff.mk
 include flow/checks.mk
 include flow/physchecks.mk
 include flow/formal.mk
+include flow/eco1.mk
 
 # reference model, schedule and generated cases
 model:
@@ -35,19 +38,36 @@ bench:
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
+# the patched bench on the patched RTL of release 1.1
+bench-1.1: eco1-src
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench-1.1
+
 # constraints and taps on the placed layout
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/place/pamlico_tx.def -j $(THREADS) --out build/signoff/early
 
 # what every landing runs
 ci: model check-cases signoff-function place check-floorplan test-floorplan-check \
-  equivalence test-equivalence early test-pad-table test-handoff-manifest
+  equivalence test-equivalence early test-pad-table test-handoff-manifest test-start-check
 
-# the whole sign-off, from a clean checkout to GDS, then the project's own
+# The whole sign-off, from a clean checkout to GDS, then the project's own
 # checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add
-# --record or --release)
+# --record or --release). Release 1.1 is ECO 1 on the release 1.0 layout,
+# which is rebuilt first and must equal the one that was signed off.
 SIGNOFF_FLAGS ?=
-signoff: final
+ECO1_CHECKS = CHECK_NETLIST=$(ECO1_DIR)/final/pamlico_tx.v CHECK_DEF=$(ECO1_FINAL_DEF) \
+  CHECK_GDS=$(ECO1_FINAL_GDS) CHECK_DIR=$(ECO1_DIR)/testsim PHYSCHECK_DIR=$(ECO1_DIR)/physchecks \
+  FOURSTATE_RTL=$(ECO1_SRC)/rtl BIST_BENCH=$(ECO1_SRC)/tb/pamlico_tb.sv
+
+signoff: eco-1
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pamlico_tx_eco1
+	$(MAKE) --no-print-directory own-checks-1.1
+
+own-checks-1.1: eco-1
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS)
+
+# release 1.0 alone
+signoff-1.0: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pamlico_tx
 	$(MAKE) --no-print-directory own-checks
 
@@ -55,4 +75,4 @@ own-checks: scan-chains scan-sim bist-sim four-state physchecks
 
 clean:
 	rm -rf build/synth build/floorplan build/place build/cts build/route build/final \
-	  build/handoff build/cases build/signoff build/equiv
+	  build/handoff build/cases build/signoff build/equiv build/eco1

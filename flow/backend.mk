@@ -44,14 +44,18 @@ KIT_KLAYOUT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPT = env PDK_ROOT=$(or $(PDK_ROOT),/opt/pdk) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
   klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py scripts/density_fill.py
-	python3 scripts/gds_merge.py $(FINAL_DEF) build/final/merged.gds
-	read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(FINAL_DEF)); \
+define finished_gds
+	python3 scripts/gds_merge.py $(1)/pamlico_tx.def $(1)/merged.gds
+	read width height < <(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(1)/pamlico_tx.def); \
 	  $(KIT_SCRIPT)/sealring.py -rd width=$$height -rd height=$$width \
-	    -rd input=build/final/merged.gds -rd output=build/final/sealed.gds > build/final/sealring.log 2>&1
-	python3 scripts/density_fill.py --processes $(THREADS) build/final/sealed.gds build/final/density_fill.gds
-	$(KIT_SCRIPT)/filler.py -rd output_file=$@ -rd no_activ -rd no_metal build/final/density_fill.gds \
-	  > build/final/top_metal_fill.log 2>&1
+	    -rd input=$(1)/merged.gds -rd output=$(1)/sealed.gds > $(1)/sealring.log 2>&1
+	python3 scripts/density_fill.py --processes $(THREADS) $(1)/sealed.gds $(1)/density_fill.gds
+	$(KIT_SCRIPT)/filler.py -rd output_file=$(1)/pamlico_tx.gds -rd no_activ -rd no_metal $(1)/density_fill.gds \
+	  > $(1)/top_metal_fill.log 2>&1
+endef
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/gds_merge.py scripts/density_fill.py
+	$(call finished_gds,build/final)
 
 # picture of the sealed layout without fill, macros named
 $(LAYOUT_IMAGE): $(FINAL_GDS) $(FINAL_DEF) scripts/layout_picture.py

@@ -30,6 +30,7 @@ SCAN_SEEDS ?= 1 2 3
 # the top-level testbench's run with the memory test, and the test
 # description's memory-test rows, from these random starts
 BIST_TEST ?= host
+BIST_BENCH ?= tb/pamlico_tb.sv
 BIST_SEEDS ?= 1 2 3
 BIST_RUN := $(CHECK_DIR)/bist
 

@@ -1,8 +1,13 @@
 # Hand-off views of the finished die, included by the top Makefile
 
+# HANDOFF_DEF, HANDOFF_GDS, HANDOFF_DIR and HANDOFF_MANIFEST let the views come
+# from another layout.
 HANDOFF_DIR := build/handoff
+HANDOFF_DEF ?= $(FINAL_DEF)
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_MANIFEST ?= runs/handoff.rst
 HANDOFF_LOG := $(HANDOFF_DIR)/log
-HANDOFF_LAYOUT := $(FINAL_DEF:.def=.odb)
+HANDOFF_LAYOUT := $(HANDOFF_DEF:.def=.odb)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func scan_shift scan_capture bist
 
@@ -18,14 +23,14 @@ HANDOFF_FILES := $(HANDOFF_DIR)/pamlico_tx.gds $(HANDOFF_VIEWS) $(HANDOFF_MODELS
   $(HANDOFF_PADS) $(HANDOFF_DIR)/README
 
 PAD_TABLE := python3 scripts/pad_table.py --settings flow/settings.tcl
-MANIFEST := python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --source $(FINAL_DEF) --source $(HANDOFF_LAYOUT)
+MANIFEST := python3 scripts/handoff_manifest.py --root $(HANDOFF_DIR) --source $(HANDOFF_DEF) --source $(HANDOFF_LAYOUT)
 
 .PHONY: handoff handoff-manifest pad-table test-pad-table test-handoff-manifest
 
 handoff: final $(HANDOFF_FILES)
 	$(MANIFEST) --run $(RUN) --out $(HANDOFF_DIR)/manifest.rst --command "make handoff RUN=$(RUN)" $(HANDOFF_FILES)
 
-$(HANDOFF_DIR)/pamlico_tx.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/pamlico_tx.gds: $(HANDOFF_GDS)
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -40,24 +45,24 @@ $(HANDOFF_CHAINS) &: $(HANDOFF_DIR)/pamlico_tx.v scripts/scan_chains.py constrai
 	  --doc $(HANDOFF_DIR)/scan_chains.rst --command "make handoff"
 
 # pad table, from the final database and the seal ring of the hand-off GDS
-$(HANDOFF_PADS) &: $(FINAL_DEF) $(HANDOFF_DIR)/pamlico_tx.gds flow/settings.tcl scripts/pad_table.py
-	$(PAD_TABLE) $(FINAL_DEF) --gds $(HANDOFF_DIR)/pamlico_tx.gds --csv $(HANDOFF_DIR)/pads.csv \
+$(HANDOFF_PADS) &: $(HANDOFF_DEF) $(HANDOFF_DIR)/pamlico_tx.gds flow/settings.tcl scripts/pad_table.py
+	$(PAD_TABLE) $(HANDOFF_DEF) --gds $(HANDOFF_DIR)/pamlico_tx.gds --csv $(HANDOFF_DIR)/pads.csv \
 	  --outline-csv $(HANDOFF_DIR)/outline.csv --rst $(HANDOFF_DIR)/pads.rst \
-	  --source "$(FINAL_DEF) (run $(RUN))" --command "make handoff RUN=$(RUN)"
+	  --source "$(HANDOFF_DEF) (run $(RUN))" --command "make handoff RUN=$(RUN)"
 
 $(HANDOFF_DIR)/README: flow/handoff_readme.txt
 	mkdir -p $(dir $@)
 	cp $< $@
 
 # committed copies: the pad table in doc/ and the manifest in runs/
-pad-table: $(FINAL_DEF) $(FINAL_GDS)
+pad-table: $(HANDOFF_DEF) $(HANDOFF_GDS)
 	$(if $(filter-out local,$(RUN)),,$(error name the layout run: make pad-table RUN=...))
-	$(PAD_TABLE) $(FINAL_DEF) --gds $(FINAL_GDS) --csv doc/pads.csv --rst doc/pads.rst \
-	  --source "$(FINAL_DEF) (run $(RUN))" --command "make pad-table RUN=$(RUN)"
+	$(PAD_TABLE) $(HANDOFF_DEF) --gds $(HANDOFF_GDS) --csv doc/pads.csv --rst doc/pads.rst \
+	  --source "$(HANDOFF_DEF) (run $(RUN))" --command "make pad-table RUN=$(RUN)"
 
 handoff-manifest: $(HANDOFF_FILES)
 	$(if $(filter-out local,$(RUN)),,$(error name the layout run: make handoff-manifest RUN=...))
-	$(MANIFEST) --run $(RUN) --out runs/handoff.rst --command "make handoff-manifest RUN=$(RUN)" $(HANDOFF_FILES)
+	$(MANIFEST) --run $(RUN) --out $(HANDOFF_MANIFEST) --command "make handoff-manifest RUN=$(RUN)" $(HANDOFF_FILES)
 
 test-pad-table:
 	python3 tests/test_pad_table.py

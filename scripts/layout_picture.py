@@ -21,6 +21,8 @@ METALS = [
 ]
 MACRO_LAYER = (251, 0)
 NAME_LAYER = (250, 0)
+MARK_LAYER = (252, 0)
+MARK_SIZE_UM = 16.0
 
 
 def placed_macros(def_file):
@@ -39,6 +41,22 @@ def placed_macros(def_file):
     return units, macros
 
 
+def marked_points(mark_file):
+    """Points in microns from lines of instance, master, x and y."""
+    points = []
+    with open(mark_file) as source:
+        for line in source:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) < 4:
+                sys.exit(f"{mark_file}: unparsed line: {line.rstrip()}")
+            points.append((float(fields[2]), float(fields[3])))
+    if not points:
+        sys.exit(f"{mark_file}: nothing to mark")
+    return points
+
+
 def add_layer(view, index, layer, colour, dither, width=1):
     node = lay.LayerPropertiesNode()
     node.source = f"{layer[0]}/{layer[1]}@{index + 1}"
@@ -55,6 +73,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="list of cells to mark in yellow (instance master x y, um)")
     args = parser.parse_args()
 
     units, macros = placed_macros(args.def_file)
@@ -81,11 +100,21 @@ def main():
         text.valign = db.VAlign.VAlignCenter
         names.insert(text)
 
+    marks = top.shapes(layout.layer(*MARK_LAYER))
+    points = marked_points(args.mark) if args.mark else []
+    half = round(MARK_SIZE_UM / 2 / layout.dbu)
+    for x, y in points:
+        x0 = round(x / layout.dbu)
+        y0 = round(y / layout.dbu)
+        marks.insert(db.Box(x0 - half, y0 - half, x0 + half, y0 + half))
+
     view.clear_layers()
     for layer, colour in METALS:
         add_layer(view, index, layer, colour, 1)
     add_layer(view, index, MACRO_LAYER, 0x202040, 0, 2)
     add_layer(view, index, NAME_LAYER, 0xFFFFFF, 1)
+    if points:
+        add_layer(view, index, MARK_LAYER, 0xFFFF00, 0, 1)
     view.set_config("background-color", "#000000")
     view.set_config("text-visible", "true")
     view.set_config("apply-text-trans", "true")
@@ -95,7 +124,7 @@ def main():
     box = top.bbox()
     height = round(args.width * box.height() / box.width())
     view.save_image(args.image, args.width, height)
-    print(f"{args.image}: {len(macros)} macros named, {args.width} x {height} pixels")
+    print(f"{args.image}: {len(macros)} macros named, {len(points)} cells marked, {args.width} x {height} pixels")
 
 
 if __name__ == "__main__":

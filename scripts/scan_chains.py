@@ -455,6 +455,8 @@ def tester_timing(clocks_path, ports_path, longest):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare cells"
     parts = name.split(".")
     return ".".join(parts[:2]) if len(parts) > 2 else parts[0]
 
@@ -584,6 +586,8 @@ def write_doc(path, command, netlist_path, chains, off_chain):
             "These flops have no scan input and keep their function in scan mode.",
             "",
         ]
+        if any(unit_of(name) == "spare cells" for name in off_chain):
+            lines[-1:-1] = ["Spare flops have their inputs tied and stay in reset."]
         rows = sorted(Counter(unit_of(name) for name in off_chain).items())
         lines += simple_table(("Unit", "Flops"), rows)
     else:
