@@ -31,3 +31,35 @@ AREA_NETLIST ?= build/synth/pamlico_tx.v
 
 area-by-unit:
 	python3 scripts/area_by_unit.py $(AREA_NETLIST)
+
+# Memory test start after power-up, on the patched copy and on release 1.0
+TAP_START_DIR ?= build/formal_tap
+TAP_START_JOBS ?= 4
+TAP_START_PATCHED ?= $(ECO1_SRC)/rtl
+TAP_START_RTL := sync_2ff.sv reset_sync.sv clock_gate.sv clock_mux.sv mbist_collar.sv mbist.sv \
+  jtag_tap.sv
+TAP_START_FILES := tests/formal/tap_start.sby tests/formal/tap_start_cells.sv \
+  tests/formal/tap_start_pair.sv tests/formal/tap_start_check.sv
+
+.PHONY: tap-start-stage prove-tap-start test-prove-tap-start
+
+tap-start-stage:
+	@mkdir -p $(TAP_START_DIR)/released
+	cp $(TAP_START_FILES) $(TAP_START_DIR)/
+	cp $(addprefix rtl/,$(TAP_START_RTL)) $(TAP_START_DIR)/released/
+
+# the patched copy: the properties by PDR, and a legitimate start as a cover
+prove-tap-start: tap-start-stage eco1-src
+	@mkdir -p $(TAP_START_DIR)/patched
+	cp $(addprefix $(TAP_START_PATCHED)/,$(TAP_START_RTL)) $(TAP_START_DIR)/patched/
+	cd $(TAP_START_DIR) && $(SBY) -f -j $(TAP_START_JOBS) tap_start.sby prove cover
+
+# Release 1.0 must fail the start property with no constraint, with TCK held still and
+# from the Exit1-DR power-up state.
+test-prove-tap-start: tap-start-stage
+	cd $(TAP_START_DIR) && $(SBY) -f -j $(TAP_START_JOBS) tap_start.sby released_any \
+	  released_level released_shift
+	for task in released_any released_level released_shift; do \
+	  grep -q 'failed assertion .*active_after_update' $(TAP_START_DIR)/tap_start_$$task/logfile.txt \
+	    || { echo "tap_start_$$task: no start without a host update found"; exit 1; }; \
+	done
