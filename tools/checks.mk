@@ -20,10 +20,12 @@ scan-sim-run:
 bist-sim:
 	mkdir -p $(BIST_RUN)
 	for seed in $(BIST_SEEDS); do \
-	  $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) $(BIST_BENCH) --top pamlico_tb \
-	    --seed $$seed -initreg random:$$seed +test=$(BIST_TEST) +seed=$$seed > $(BIST_RUN)/seed_$$seed.log 2>&1 \
-	    || { grep -v "warning:" $(BIST_RUN)/seed_$$seed.log | tail -n 20; exit 1; }; \
-	  echo "seed $$seed: $$(grep -h "^FIGURE\|^BENCH" $(BIST_RUN)/seed_$$seed.log | tr '\n' ' ')"; \
+	  for test in $(BIST_TESTS); do \
+	    $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) $(BIST_BENCH) --top pamlico_tb \
+	      --seed $$seed -initreg random:$$seed +test=$$test +seed=$$seed > $(BIST_RUN)/$${test}_$$seed.log 2>&1 \
+	      || { grep -v "warning:" $(BIST_RUN)/$${test}_$$seed.log | tail -n 20; exit 1; }; \
+	    echo "seed $$seed, $$test: $$(grep -h "^FIGURE\|^BENCH" $(BIST_RUN)/$${test}_$$seed.log | tr '\n' ' ')"; \
+	  done; \
 	  $(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) $(CHECK_NETLIST) tests/scan/bist_tap_tb.sv +incdir+$(BIST_RUN) \
 	    --top bist_tap_tb --seed $$seed -initreg random:$$seed > $(BIST_RUN)/tap_$$seed.log 2>&1 \
 	    || { grep -v "warning:" $(BIST_RUN)/tap_$$seed.log | tail -n 20; exit 1; }; \
