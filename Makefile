@@ -47,8 +47,9 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early build/place/pamlico_tx.def -j $(THREADS) --out build/signoff/early
 
 # what every landing runs
-ci: model check-cases signoff-function place check-floorplan test-floorplan-check \
-  equivalence test-equivalence early test-pad-table test-handoff-manifest test-start-check
+ci: model check-cases signoff-function bench-1.1 prove-tap-start test-prove-tap-start place \
+  check-floorplan test-floorplan-check equivalence test-equivalence early test-pad-table \
+  test-handoff-manifest test-start-check
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own
 # checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add
@@ -57,7 +58,8 @@ ci: model check-cases signoff-function place check-floorplan test-floorplan-chec
 SIGNOFF_FLAGS ?=
 ECO1_CHECKS = CHECK_NETLIST=$(ECO1_DIR)/final/pamlico_tx.v CHECK_DEF=$(ECO1_FINAL_DEF) \
   CHECK_GDS=$(ECO1_FINAL_GDS) CHECK_DIR=$(ECO1_DIR)/testsim PHYSCHECK_DIR=$(ECO1_DIR)/physchecks \
-  FOURSTATE_RTL=$(ECO1_SRC)/rtl BIST_BENCH=$(ECO1_SRC)/tb/pamlico_tb.sv
+  FOURSTATE_RTL=$(ECO1_SRC)/rtl BIST_BENCH=$(ECO1_SRC)/tb/pamlico_tb.sv BIST_TESTS="host powerup" \
+  TEST_DOC_RTL=$(ECO1_SRC)/rtl
 
 signoff: eco-1
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pamlico_tx_eco1

@@ -27,10 +27,12 @@ SCAN_NETLIST ?= $(CHECK_NETLIST)
 SCAN_RUN ?= $(CHECK_DIR)/scan
 SCAN_SEEDS ?= 1 2 3
 
-# the top-level testbench's run with the memory test, and the test
-# description's memory-test rows, from these random starts
-BIST_TEST ?= host
+# the top-level testbench's runs on the netlist (the memory test, and with
+# the release 1.1 bench the power-up run), and the test description's
+# memory-test rows, from these random starts
+BIST_TESTS ?= host
 BIST_BENCH ?= tb/pamlico_tb.sv
+TEST_DOC_RTL ?= rtl
 BIST_SEEDS ?= 1 2 3
 BIST_RUN := $(CHECK_DIR)/bist
 
@@ -65,8 +67,9 @@ scan-sim-run: scan-bench
 # Its memory-test rows go to the simulation, so the two cannot differ.
 test-doc: scan-chains
 	mkdir -p $(BIST_RUN)
-	python3 scripts/test_doc.py $(CHECK_NETLIST) --chains $(CHAINS_JSON) --doc $(TEST_DOC) \
-	  --vectors $(BIST_RUN)/bist_tap.svh --command "make test-doc CHECK_NETLIST=$(CHECK_NETLIST)"
+	python3 scripts/test_doc.py $(CHECK_NETLIST) --rtl $(TEST_DOC_RTL) --chains $(CHAINS_JSON) --doc $(TEST_DOC) \
+	  --vectors $(BIST_RUN)/bist_tap.svh \
+	  --command "make test-doc CHECK_NETLIST=$(CHECK_NETLIST) TEST_DOC_RTL=$(TEST_DOC_RTL)"
 
 bist-sim: $(CHECK_NETLIST) test-doc
 

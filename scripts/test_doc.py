@@ -23,6 +23,32 @@ TAP_PINS = ("jtag_tck", "jtag_tms", "jtag_tdi", "jtag_trst_n", "jtag_tdo")
 # own cycles and the synchronizers on both sides
 BIST_MARGIN = 0.05
 
+# TCK cycles with TMS high that bring the controller to Test-Logic-Reset from any state
+TMS_RESET_CYCLES = 5
+
+# IEEE 1149.1 controller: the next state for TMS 0 and for TMS 1
+CONTROLLER = {
+    "Test-Logic-Reset": ("Run-Test/Idle", "Test-Logic-Reset"),
+    "Run-Test/Idle": ("Run-Test/Idle", "Select-DR"),
+    "Select-DR": ("Capture-DR", "Select-IR"),
+    "Capture-DR": ("Shift-DR", "Exit1-DR"),
+    "Shift-DR": ("Shift-DR", "Exit1-DR"),
+    "Exit1-DR": ("Pause-DR", "Update-DR"),
+    "Pause-DR": ("Pause-DR", "Exit2-DR"),
+    "Exit2-DR": ("Shift-DR", "Update-DR"),
+    "Update-DR": ("Run-Test/Idle", "Select-DR"),
+    "Select-IR": ("Capture-IR", "Test-Logic-Reset"),
+    "Capture-IR": ("Shift-IR", "Exit1-IR"),
+    "Shift-IR": ("Shift-IR", "Exit1-IR"),
+    "Exit1-IR": ("Pause-IR", "Update-IR"),
+    "Pause-IR": ("Pause-IR", "Exit2-IR"),
+    "Exit2-IR": ("Shift-IR", "Update-IR"),
+    "Update-IR": ("Run-Test/Idle", "Select-DR"),
+}
+
+# TMS from Test-Logic-Reset through every state and back to Run-Test/Idle
+STATE_WALK = [0, 1, 0, 0, 1, 0, 1, 1, 1, 1, 0, 0, 1, 0, 1, 1, 0, 1, 1, 1, 1, 0]
+
 
 class DocError(Exception):
     pass
@@ -104,8 +130,13 @@ def read_tap_rtl(path):
     for name in codes:
         captures.setdefault(name, ("constant", default_capture))
 
-    start = need(r"bist_start_toggle\s*<=\s*state\s*==\s*UPDATE_DR\s*&&\s*instruction\s*==\s*IR_(\w+)\s*&&\s*"
+    start = need(r"bist_start_toggle\s*<=\s*\w*state\s*==\s*UPDATE_DR\s*&&\s*instruction\s*==\s*IR_(\w+)\s*&&\s*"
                  r"dr_shift\[(\d+)\]", text, "start request")
+
+    # an output that is high in Test-Logic-Reset, where the TAP has one
+    reset_output = re.search(r"(\w+)\s*<=\s*state_next\s*==\s*TEST_LOGIC_RESET\s*;", text)
+    if reset_output and not re.search(rf"output\s+logic\s+{reset_output.group(1)}\b", text):
+        reset_output = None
     return {
         "codes": codes,
         "ir_width": ir_width,
@@ -121,6 +152,7 @@ def read_tap_rtl(path):
         "default_capture": default_capture,
         "start_instruction": start.group(1),
         "start_bit": int(start.group(2)),
+        "reset_output": reset_output.group(1) if reset_output else None,
     }
 
 
@@ -197,6 +229,40 @@ def read_bist_rtl(mbist_path, core_path):
     ports = 2 if re.search(r"logic\s+port\s*;", text) else 1
     return {"status": status, "march": march.strip(), "operations": operations, "addresses": addresses,
             "ports": ports, "march_cycles": ports * addresses * operations}
+
+
+def read_start_rule(tap, mbist_path, core_path):
+    """Whether the memory test takes a start only after a TAP reset since rst_n."""
+    if tap["reset_output"] is None:
+        return None
+    with open(mbist_path) as handle:
+        text = handle.read()
+    with open(core_path) as handle:
+        core = handle.read()
+
+    # the TAP's output to a port of the memory test
+    net = need(rf"\.{tap['reset_output']}\s*\(\s*(\w+)\s*\)", core,
+               f"connection of the TAP's {tap['reset_output']}").group(1)
+    connections = need(r"\bmbist\s+\w+\s*\((.*?)\);", core, "memory test in the core", re.S).group(1)
+    port = need(rf"\.(\w+)\s*\(\s*{net}\s*\)", connections, f"memory-test port on {net}").group(1)
+
+    # its synchronizer, the flop that it sets and the start that the flop gates
+    syncs = {}
+    for instance, body in re.findall(r"sync_2ff\s+(\w+)\s*\((.*?)\);", text, re.S):
+        source = re.search(r"\.d\s*\(\s*(\w+)\s*\)", body)
+        output = re.search(r"\.q\s*\(\s*(\w+)\s*\)", body)
+        if source and output:
+            syncs[source.group(1)] = (instance, output.group(1))
+    if port not in syncs:
+        raise DocError(f"no synchronizer on the memory test's {port}")
+    instance, synced = syncs[port]
+    armed = need(rf"else\s+if\s*\(\s*{synced}\s*(?:&&\s*!\s*(\w+)\s*)?\)\s*begin\s*(\w+)\s*<=\s*1'b1",
+                 text, f"flop set by {synced}")
+    start = need(r"assign\s+start\s*=\s*([^;]+);", text, "start condition").group(1)
+    if not re.search(rf"\b{armed.group(2)}\b", start):
+        raise DocError(f"the start does not wait for {armed.group(2)}")
+    request = syncs.get("start_toggle", (None, None))[1]
+    return {"sync": instance, "pending": armed.group(1) is not None and armed.group(1) == request}
 
 
 def read_periods(clocks_path):
@@ -518,6 +584,24 @@ def check_netlist(netlist, library, tap, bist):
         if (pulse, after) != (int(bool(data)), 0):
             faults.append(f"a start request of {data} gives {pulse} then {after} on the start flop")
 
+    # the TAP reset as the memory test's synchronizer receives it, in every state
+    if tap["rule"]:
+        stage = [flop for flop in netlist.cells if flop.startswith(f"{MBIST}.{tap['rule']['sync']}.stage1")]
+        if len(stage) != 1:
+            raise DocError(f"no synchronizer {tap['rule']['sync']} in the netlist")
+        net = netlist.pin(stage[0], "D")
+        model.reset()
+        state = "Test-Logic-Reset"
+        seen = [(state, model.pin(net))]
+        for tms in STATE_WALK:
+            model.run([row(tms)])
+            state = CONTROLLER[state][tms]
+            seen.append((state, model.pin(net)))
+        wrong = sorted({state for state, value in seen if value != (state == "Test-Logic-Reset")})
+        if wrong or len({state for state, _ in seen}) != len(CONTROLLER):
+            faults.append(f"the TAP reset reaches the memory test wrongly in {', '.join(wrong) or 'no state'}, "
+                          f"over {len({state for state, _ in seen})} states")
+
     return faults, status, model, counts
 
 
@@ -527,7 +611,7 @@ def bist_sequence(tap, wait):
     status = tap["codes"]["BIST_STATUS"]
     width = tap["ir_width"]
     phases = [
-        ("Reset to Run-Test/Idle", [row(1)] * 5 + [row(0)]),
+        ("Reset to Run-Test/Idle", [row(1)] * TMS_RESET_CYCLES + [row(0)]),
         ("Read IDCODE", dr_scan(0, tap["lengths"]["IDCODE"], tap["idcode"])),
         ("Load BIST_CTRL", ir_scan(ctrl, width, tap["capture_ir"])),
         ("Start the memory test", dr_scan(1 << tap["start_bit"], tap["lengths"][tap["start_instruction"]], 0)),
@@ -732,6 +816,21 @@ def write_doc(path, command, netlist_path, tap, bist, status, counts, chains, ph
         f"The tester waits in Run-Test/Idle for the march plus {BIST_MARGIN:.0%}, which covers the",
         "sequence's own few cycles and the synchronizers.",
     )
+    rule = tap["rule"]
+    if rule:
+        pending = ", with no start request pending" if rule["pending"] else ""
+        lines += paragraph(
+            "The TAP keeps its state through rst_n, and its flops power up at random, so",
+            "the memory test takes a start only after the TAP has been in Test-Logic-Reset",
+            f"since rst_n was released{pending}. A request made before that is",
+            "ignored. After rst_n the TAP must therefore be reset before the BIST_CTRL",
+            "update, by jtag_trst_n or by",
+            f"{scan_chains.NUMBERS.get(TMS_RESET_CYCLES, TMS_RESET_CYCLES)} TCK cycles with TMS high,",
+            "as the first step below does. The memory test sees Test-Logic-Reset through a",
+            "two-flop synchronizer on clk_core, so the TAP must stay in it for at least",
+            "two core cycles. The first step keeps it there for at least one TCK cycle",
+            f"({tck} ns, or {tck / core:.1f} core cycles).",
+        )
     lines += paragraph(
         "The rows below are in time order. TMS and TDI are sampled on the rising edge",
         "at the end of each TCK cycle, and TDO is strobed before that edge (x: not",
@@ -835,10 +934,14 @@ def main():
     try:
         tap = read_tap_rtl(f"{args.rtl}/jtag_tap.sv")
         bist = read_bist_rtl(f"{args.rtl}/mbist.sv", f"{args.rtl}/pamlico_core.sv")
+        tap["rule"] = read_start_rule(tap, f"{args.rtl}/mbist.sv", f"{args.rtl}/pamlico_core.sv")
         periods = read_periods(args.clocks)
         missing = [clock for clock in ("clk_core", "clk_sample", "jtag_tck") if clock not in periods]
         if missing:
             raise DocError(f"no functional period for {', '.join(missing)}")
+        if tap["rule"] and periods["jtag_tck"] < 2 * periods["clk_core"]:
+            raise DocError("one TCK cycle in Test-Logic-Reset is shorter than the two core cycles "
+                           "that the memory test's synchronizer needs")
         for name in ("IDCODE", "BIST_STATUS", tap["start_instruction"]):
             if name not in tap["codes"]:
                 raise DocError(f"no IR_{name} in the RTL")
