@@ -5,7 +5,9 @@ Before the RTL was written, the plan was read against the requirements, and
 concrete cases (frame sizes, tone maps, clock ratios and test sequences) were
 worked through it. A second reading of the plan added four more cases. Each
 finding below changed the plan or the specification, and each names the test
-or run that covers it.
+or run that covers it. Later work that changes the architecture gets the same
+review. Findings 11 and 12 are one weakness of the TAP and the memory test,
+found after release 1.0 by reading the RTL and fixed in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +101,34 @@ or run that covers it.
      - The divider has no reset. It runs freely and falls into its cycle
        within three core cycles from any state.
      - testbench run resets (pulse width measured at the pin)
+   * - 11
+     - rst_n does not reset the TAP, and its flops power up at random. When
+       the request flop bist_start_toggle powers up at 1 while TCK is still
+       and jtag_trst_n stays high, the memory test takes the level as a start
+       as soon as rst_n releases. It then runs in functional mode and
+       overwrites the tone maps and buffers.
+     - high
+     - The TAP gets a flop test_logic_reset, part of its controller state,
+       which puts the controller in Test-Logic-Reset whatever the other state
+       bits hold. The memory test synchronizes it (u_sync_tap_reset, on
+       clk_core, reset by rst_n) and sets tap_reset_seen, also reset by
+       rst_n, once it sees the TAP in Test-Logic-Reset with no request
+       pending. A start needs tap_reset_seen, so after rst_n the host must
+       reset the TAP before a BIST_CTRL update.
+     - testbench run powerup in the sign-off netlist simulation (all-ones and
+       random starts), which fails on the release 1.0 netlist; proof
+       ``make prove-tap-start``
+   * - 12
+     - The TAP powers up in Exit1-DR, Pause-DR or Exit2-DR with BIST_CTRL
+       in the instruction register and dr_shift[0] at 1. The first TCK
+       cycles of a reset by TMS pass through Update-DR before
+       Test-Logic-Reset, so the core sees a clean one-TCK start pulse. A fix
+       that only ignored a request already high at reset would miss it.
+     - high
+     - As for finding 11. The pulse comes before the TAP reaches
+       Test-Logic-Reset, while tap_reset_seen is still low, so it is
+       ignored.
+     - proof ``make prove-tap-start`` (every TAP start state, instruction,
+       dr_shift[0] and request value, both orders of TCK and rst_n), which
+       ``make test-prove-tap-start`` shows failing on the release 1.0 RTL for
+       findings 11 and 12. The top testbench cannot force this TAP state.

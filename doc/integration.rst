@@ -14,6 +14,10 @@ final-10. Its hand-off manifest, kept with the run records, gives the size
 and SHA-256 digest of every view listed under Hand-off views below. Figures
 on this page name the run that made them.
 
+Release 1.1 is an ECO on that database. It changes the TAP and the memory
+test so that no memory test can start from the TAP's power-up state (Resets
+and start-up, below).
+
 Die and pads
 ------------
 
@@ -194,18 +198,25 @@ and clk_sample.
 
 1. Power up with rst_n low and clk_core and clk_sample running. Hold rst_n
    low for at least 120 ns.
-2. Before rst_n rises, pulse jtag_trst_n low for at least 50 ns, or give the
-   TAP five rising TCK edges with TMS high. A board that does not use the TAP
-   can hold jtag_trst_n low. The TAP's request to start the memory test is
-   cleared only by jtag_trst_n or by TCK edges, so left at its power-up value
-   with TCK stopped it could start a memory test as soon as rst_n rises.
-3. After rst_n rises, wait four core cycles before the first SPI access. The
+2. After rst_n rises, wait four core cycles before the first SPI access. The
    datapath and the output stay in reset (CONTROL reads 0x0003).
-4. Write the mask and the tone maps through the TONE_MAP window, set the mask
+3. Write the mask and the tone maps through the TONE_MAP window, set the mask
    bit of MAP_VALID, then set the bits of the maps in use. Each map is counted
    in at most 200 core cycles.
-5. Set IRQ_ENABLE as wanted, then write CONTROL to 0. Poll STATUS until
+4. Set IRQ_ENABLE as wanted, then write CONTROL to 0. Poll STATUS until
    dp_busy and out_busy are low. mac_ready rises after that.
+
+The TAP needs nothing at power-up. A board may leave jtag_trst_n high and
+TCK still through the release of rst_n, or hold jtag_trst_n low if it does
+not use the TAP. The TAP's flops power up at random and rst_n does not reset
+them, but the memory test takes a start only after the TAP has been reset
+following rst_n (Memory test, below), so no memory test runs after rst_n
+whatever the TAP powered up with.
+
+A release 1.0 die lacks this guard. Its TAP, left at its power-up state with
+TCK still, could start a memory test as soon as rst_n rose, so a board for
+release 1.0 pulses jtag_trst_n low for at least 50 ns, or gives five rising
+TCK edges with TMS high, before rst_n rises.
 
 The MAC must end every frame it starts with mac_last. Frames that the die
 cannot carry back to back are refused at their first word and drained up to
@@ -223,9 +234,9 @@ Each reset alone
      - What it leaves running
      - Afterwards
    * - rst_n
-     - the register file (CONTROL 0x0003, MAP_VALID, IRQ_ENABLE and the counters cleared), SPI, the datapath, the output, the memory test controller
+     - the register file (CONTROL 0x0003, MAP_VALID, IRQ_ENABLE and the counters cleared), SPI, the datapath, the output, the memory test controller with its record of a TAP reset
      - the TAP with its state and instruction, the MAC clock divider (mac_clk keeps running), the words of the tone-map memory
-     - a frame in progress is lost, and the MAC ends it with a word carrying mac_last. Software sets the MAP_VALID bits again, mask first, and clears CONTROL, as in steps 4 and 5 of the start-up. The tone-map words need not be written again, unless a memory test was stopped
+     - a frame in progress is lost, and the MAC ends it with a word carrying mac_last. Software sets the MAP_VALID bits again, mask first, and clears CONTROL, as in steps 3 and 4 of the start-up. The tone-map words need not be written again, unless a memory test was stopped. A memory test needs a TAP reset first
    * - jtag_trst_n
      - the TAP: Test-Logic-Reset at once, IDCODE selected, shift registers and the copy of BIST_STATUS cleared, jtag_tdo held low
      - everything on clk_core and clk_sample, traffic and a memory test in progress included
@@ -238,8 +249,13 @@ Each reset alone
 The register resets (CONTROL.dp_reset and out_reset) are described in the
 specification. The top-level testbench applies rst_n alone, jtag_trst_n
 alone and both together at steps across a symbol's hand-over, and checks the
-register values and the traffic after each. The reset by TMS is the TAP's
-standard behaviour and has no run of its own in the testbench.
+register values and the traffic after each. The power-up run
+(``+test=powerup``) leaves jtag_trst_n high and TCK still from time zero
+through rst_n. It sends a frame, checks it against the model at the DAC pins
+and checks that the memory test never runs. It then resets the TAP by TMS
+alone and reads BIST_STATUS over JTAG, which shows the test neither done nor
+running. The sign-off netlist simulation runs it from all ones and from
+random states.
 
 Memory test
 -----------
@@ -251,6 +267,14 @@ testbench, 10,271 to 10,272 on the final netlist of release-1.0). The test reset
 the datapath and the output first, and afterwards the tone maps are invalid
 and the datapath stays in reset. Software must write the maps again and clear
 CONTROL before traffic.
+
+After every rst_n the test program must reset the TAP before the BIST_CTRL
+update, with jtag_trst_n low for at least 50 ns or with five rising TCK edges
+with TMS high. A TAP held in Test-Logic-Reset while rst_n rises (jtag_trst_n
+pulsed at power-up and TCK still) needs no further reset. An update before
+the TAP reset is ignored, and BIST_STATUS then shows the test neither running
+nor done. Because rst_n leaves the TAP as it was, this reset is how the core
+tells a request from the host from one left in the TAP's flops at power-up.
 
 Scan
 ----
@@ -276,9 +300,13 @@ Known limits
   an invalid map is refused too.
 - A memory test, completed or stopped by rst_n, leaves the tone maps invalid
   and the tone-map memory overwritten in part or whole by its patterns. A test started in mid-frame loses that frame.
-- rst_n does not reset the TAP, and neither TAP reset touches the core. Only
-  jtag_trst_n and TCK edges clear the TAP's start request (step 2 of the
-  start-up).
+- rst_n does not reset the TAP, and neither TAP reset changes the datapath,
+  the output or the registers. After rst_n the memory test waits for a TAP
+  reset before it takes a start (Memory test, above).
+- Release 1.1 reads the same IDCODE (0x15054001) and VERSION as release
+  1.0, so software cannot tell the two dies apart. A board that follows the
+  release 1.0 start-up, and a test program that resets the TAP after rst_n,
+  work with both.
 - The MAC clock divider has no reset. It settles into its cycle within three
   core cycles of power-up, from any state, and mac_clk never carries a short
   pulse.

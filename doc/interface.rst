@@ -261,10 +261,23 @@ outside them, so the delay does not show at the pin.
      - 32 bits, 0x15054001
    * - BIST_CTRL
      - 0b0100
-     - 1 bit; a 1 shifted in and updated starts the memory test
+     - 1 bit; a 1 shifted in and updated starts the memory test, once the TAP has been reset after rst_n (below)
    * - BIST_STATUS
      - 0b0101
      - 16 bits, as the BIST_STATUS register
    * - BYPASS
      - 0b1111 and every other code
      - 1 bit
+
+rst_n does not reset the TAP, and the TAP's flops power up at random. After
+rst_n rises, a BIST_CTRL update starts the memory test only if the TAP has
+been in Test-Logic-Reset since then. The host puts it there with
+``jtag_trst_n`` low for at least 50 ns, or with five rising edges of
+``jtag_tck`` while ``jtag_tms`` is high. The TAP must stay in
+Test-Logic-Reset for at least four clk_core cycles (35 ns), which one TCK
+period at 20 MHz gives. A TAP held in Test-Logic-Reset while
+rst_n rises (``jtag_trst_n`` pulsed at power-up and ``jtag_tck`` still) needs
+no further reset. An update before that is ignored, and BIST_STATUS then
+shows the test neither running nor done. The rule applies after every rst_n.
+Whatever the TAP holds at power-up, the memory test starts only on such an
+update.

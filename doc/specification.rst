@@ -479,6 +479,31 @@ the tone maps are marked invalid and the datapath reset stays asserted until
 software clears it. While test_mode is high, BIST_EN and every MEN are held
 low.
 
+The TAP asks for a start with ``bist_start_toggle``, a pulse of one TCK period
+at Update-DR when BIST_CTRL is selected and a 1 has been shifted in. The memory
+test takes it through a two-flop synchronizer and starts on its rising edge.
+rst_n does not reset the TAP, and the TAP's flops power up at random. A
+request flop that powers up at 1 would be taken as a start when rst_n
+releases. A controller that powers up in Exit1-DR, Pause-DR or Exit2-DR, with
+BIST_CTRL selected and a 1 in bit 0 of the shift register, passes through
+Update-DR on its way to Test-Logic-Reset when the host resets it by TMS, and
+so sends a clean start pulse.
+
+For that reason the TAP also has a flop ``test_logic_reset``, which is part
+of its controller state. While it is 1 the controller is in Test-Logic-Reset
+whatever the other state bits hold, so no power-up value can show
+Test-Logic-Reset falsely. The memory test takes this level through a two-flop
+synchronizer (u_sync_tap_reset) on clk_core, reset by rst_n, and sets
+``tap_reset_seen``, also reset by rst_n, once it sees the TAP in
+Test-Logic-Reset with no start request pending. A start is taken only while
+``tap_reset_seen`` is set.
+
+After rst_n releases, the TAP must therefore be in Test-Logic-Reset, or pass
+through it (jtag_trst_n low, or five TCK cycles with TMS high), before the
+BIST_CTRL update, and a request before that is ignored. A TAP held in
+Test-Logic-Reset through the release of rst_n (jtag_trst_n pulsed at
+power-up and TCK still) meets the rule.
+
 Clocks
 ------
 
