@@ -73,3 +73,21 @@ bist-activity:
 	  --activity-from $(BIST_START_NS)000 > $(BIST_ACTIVITY_DIR)/sim.log 2>&1 \
 	  || { grep -v "warning:" $(BIST_ACTIVITY_DIR)/sim.log | tail -n 20; exit 1; }
 	grep -h "^WINDOW\|^BIST_POWER" $(BIST_ACTIVITY_DIR)/sim.log
+
+# The power-up run from each seed, four at a time. Every seed's verdict is
+# printed, and the rule fails when any seed fails.
+powerup-sim:
+	mkdir -p $(POWERUP_RUN)
+	printf '%s\n' $(POWERUP_SEEDS) | xargs -P 4 -I SEED sh -c '$(POPPY) sim $(POPPY_NETLIST) $(SIM_MODELS) \
+	  $(CHECK_NETLIST) $(POWERUP_BENCH) --top pamlico_tb --seed SEED -initreg random:SEED +test=powerup \
+	  +seed=SEED > $(POWERUP_RUN)/seed_SEED.log 2>&1; echo $$? > $(POWERUP_RUN)/seed_SEED.status'
+	failed=0; for seed in $(POWERUP_SEEDS); do \
+	  if [ "$$(cat $(POWERUP_RUN)/seed_$$seed.status)" = 0 ] && grep -q "^BENCH PASS" $(POWERUP_RUN)/seed_$$seed.log; then \
+	    echo "seed $$seed: BENCH PASS"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "seed $$seed: FAIL $$(grep -v "warning:" $(POWERUP_RUN)/seed_$$seed.log | grep -m 1 "ERROR\|FAIL")"; \
+	  fi; \
+	done; \
+	echo "power-up run on $(CHECK_NETLIST): $$failed of $(words $(POWERUP_SEEDS)) random starts failed"; \
+	test $$failed -eq 0
