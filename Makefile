@@ -66,7 +66,8 @@ signoff: eco-1
 	$(MAKE) --no-print-directory own-checks-1.1
 
 own-checks-1.1: eco-1
-	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory own-checks powerup-sim $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory test-powerup-1.0 CHECK_DIR=$(ECO1_DIR)/testsim
 
 # release 1.0 alone
 signoff-1.0: final

@@ -109,7 +109,18 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
    // From Run-Test/Idle to Shift-DR, where the TAP stays while TMS is low
    task automatic tap_enter_shift_dr;
      tap_run(TAP_SHIFT, 32'd0, 0);
-@@ -1003,7 +1015,8 @@
+@@ -676,7 +688,10 @@
+   logic rst_n_early = 1'b0;
+ 
+   // mac_ready as it stood half a core period before each mac_clk edge
++  // It is read 1 ps after the falling edge, so that a reset applied on that
++  // edge has reached mac_ready as well as rst_n.
+   always @(negedge clk_core) begin
++    #0.001;
+     mac_ready_early = mac_ready;
+     rst_n_early = rst_n;
+   end
+@@ -1003,7 +1018,8 @@
      return SAMPLE_PERIOD * (burst_stop[frame] - burst_first[frame]) + 150000.0;
    endfunction
  
@@ -119,7 +130,7 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
    task automatic power_up(input realtime length);
      mac_blocked = 1'b1;
      dac_blocked = 1'b1;
-@@ -1695,7 +1708,9 @@
+@@ -1695,7 +1711,9 @@
    always @(posedge spi_irq)
      irq_rise_time = $realtime;
  
@@ -130,7 +141,7 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
    task automatic check_tap;
      note("TAP instructions");
      tap_idle();
-@@ -1710,6 +1725,8 @@
+@@ -1710,6 +1728,8 @@
      check_bypass(4'b0110);
      tap_instruction(4'b1010);
      check_bypass(4'b1010);
@@ -139,7 +150,7 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
    endtask
  
    // The memory test in mid-frame runs on the maps that the earlier checks
-@@ -1779,8 +1796,10 @@
+@@ -1779,8 +1799,10 @@
      if (mac_clk_rises - rises < 31 || mac_clk_rises - rises > 33)
        fail($sformatf("mac_clk rose %0d times in 32 core cycles of test mode", mac_clk_rises - rises));
  
@@ -152,7 +163,7 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
      check_idcode();
      expect_register(REG_ID, 16'h5054);
      expect_register(REG_CONTROL, 16'h0003);
-@@ -1887,10 +1906,52 @@
+@@ -1887,10 +1909,52 @@
      check_test_mode();
    endtask
  
@@ -208,7 +219,7 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
  
    int test_started = TEST_NONE;
    bit test_finished = 1'b0;
-@@ -1912,6 +1973,14 @@
+@@ -1912,6 +1976,14 @@
      end
    end
  
@@ -223,7 +234,7 @@ diff -ru a/tb/pamlico_tb.sv b/tb/pamlico_tb.sv
    // Main
    initial begin
      clk_core = 1'b0;
-@@ -1947,15 +2016,19 @@
+@@ -1947,15 +2019,19 @@
      join_none
  
      // TCK does not run at power-up, so the simulator applies the TAP reset

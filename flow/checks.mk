@@ -36,13 +36,19 @@ TEST_DOC_RTL ?= rtl
 BIST_SEEDS ?= 1 2 3
 BIST_RUN := $(CHECK_DIR)/bist
 
+# The power-up run of the release 1.1 bench from many random starts, with no
+# TAP reset before rst_n. On the release 1.0 netlist some starts must fail.
+POWERUP_BENCH ?= build/eco1/src/tb/pamlico_tb.sv
+POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+POWERUP_RUN ?= $(CHECK_DIR)/powerup
+
 # four-state: FOURSTATE_RTL lets a test run a changed copy of rtl/
 FOURSTATE_RTL ?= rtl
 FOURSTATE_RUN ?= $(CHECK_DIR)/fourstate
 FOURSTATE_SEEDS ?= 1 2 3
 
 .PHONY: scan-chains scan-bench scan-sim scan-sim-run test-doc bist-sim four-state four-state-rtl \
-  four-state-netlist test-scan-break test-tap-check test-four-state
+  four-state-netlist test-scan-break test-tap-check test-four-state powerup-sim test-powerup-1.0
 
 # each netlist comes with its stage's DEF
 build/place/pamlico_tx.v: build/place/pamlico_tx.def
@@ -74,6 +80,21 @@ test-doc: scan-chains
 bist-sim: $(CHECK_NETLIST) test-doc
 
 four-state: four-state-rtl four-state-netlist
+
+powerup-sim: $(CHECK_NETLIST) $(POWERUP_BENCH)
+
+$(POWERUP_BENCH): eco1-src
+
+# Release 1.0 takes a start left in the TAP at power-up: some starts must
+# fail, and each of them on a check of the bench, not a crash.
+test-powerup-1.0: build/final/pamlico_tx.v $(POWERUP_BENCH)
+	mkdir -p $(CHECK_DIR)
+	$(MAKE) --no-print-directory powerup-sim CHECK_NETLIST=build/final/pamlico_tx.v \
+	  POWERUP_RUN=$(CHECK_DIR)/powerup-1.0 > $(CHECK_DIR)/powerup-1.0.log 2>&1 || true
+	grep "^seed\|^power-up run" $(CHECK_DIR)/powerup-1.0.log
+	grep -q "^power-up run on build/final/pamlico_tx.v: [1-9][0-9]* of" $(CHECK_DIR)/powerup-1.0.log
+	! grep "^seed [0-9]*: FAIL" $(CHECK_DIR)/powerup-1.0.log | grep -v ": FAIL ERROR at"
+	@echo "release 1.0 fails the power-up run, as expected"
 
 four-state-netlist: $(CHECK_NETLIST)
 
