@@ -103,3 +103,8 @@ handoff-manifest-1.1: eco-1
 # the [frozen] table of the ECO's configuration, committed
 frozen-table-1.1: $(ECO1_PATCHED_DB) scripts/frozen_table.py
 	python3 scripts/frozen_table.py $(ECO1_DIR)/patched/removed.txt --start $(FINAL_DEF) --out signoff/frozen_eco1.toml
+
+# the spare list for the next ECO, committed
+spare-list-1.1: $(ECO1_PATCHED_DB)
+	{ echo "# Written by flow/eco_spares.tcl in make eco-1, copied by make spare-list-1.1; do not edit."; \
+	  cat $(ECO1_DIR)/patched/spares.txt; } > eco/spares-1.1.txt
