@@ -14,9 +14,16 @@ final-10. Its hand-off manifest, kept with the run records, gives the size
 and SHA-256 digest of every view listed under Hand-off views below. Figures
 on this page name the run that made them.
 
-Release 1.1 is an ECO on that database. It changes the TAP and the memory
-test so that no memory test can start from the TAP's power-up state (Resets
-and start-up, below).
+Release 1.1 is an ECO on that database, built from a clean checkout of
+commit f592b5b as run release-1.1 and signed off there in the same two
+runs. It changes the TAP and the memory test so that no memory test can
+start from the TAP's power-up state (Resets and start-up, below), and lays
+867 spare cells into free sites for later metal-only fixes. Its pads,
+outline, pins and the place of every release 1.0 cell are unchanged. Its
+hand-off manifest lists the release 1.1 views. Its workload power is
+81.73 mW, its BIST power 99.08 mW and its static drops within 0.001 point
+of those given below for release 1.0; the record of run release-1.1 gives
+its figures.
 
 Die and pads
 ------------

@@ -22,3 +22,5 @@ final-8,final,0.371,0.00,0.094,0,0,2646879,final-7 with 15% capacitance and slew
 final-9,final,0.026,0.00,0.096,0,0,2648097,repair on extracted wires moved to the ECO stage at sign-off's 1.12/0.88 capacitance; setup repair sized 475 cells down and slowed the multiplier paths
 final-10,final,0.448,0.00,0.096,0,0,2646761,ECO setup repair sizes up only; 22 cells up and 79 hold buffers; bist +0.048 slow
 release-1.0,final,0.448,0.00,0.096,0,0,2646761,"clean clone of fc34385: the DEF of final-10 rebuilt; make signoff SIGNOFF PASS (whole run, --record) and signoff run --release SIGNOFF PASS; every own check passed"
+eco1-trial,final,0.443,0.00,0.096,0,0,2658377,"release 1.1 ECO on the release 1.0 database, in the working build: 227 patch cells in, 258 out, 51 spare groups, repair held to the patch (5 buffers, 24 hold buffers); sign-off full run all checks passed but record (no rows yet); found the host-run bench race from random start 3"
+release-1.1,final,0.443,0.00,0.096,0,0,2658377,"clean clone of f592b5b: release 1.0 rebuilt equal to its manifest, ECO DEF equal to eco1-trial; make signoff SIGNOFF PASS (whole run, --record) and signoff run --release SIGNOFF PASS; every own check passed"

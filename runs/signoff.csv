@@ -15,3 +15,19 @@ pamlico_tx,signal_wire_above_metal5_um,-2.32831e-10
 pamlico_tx,synth_cells,67603
 pamlico_tx,timed_endpoints,53972
 pamlico_tx,wire_length_um,4.49374e+06
+pamlico_tx_eco1,bench_bist_cycles,10271
+pamlico_tx_eco1,bench_symbol_cycles,4199
+pamlico_tx_eco1,cell_area_um2,1.16137e+06
+pamlico_tx_eco1,core_area_um2,4.33801e+06
+pamlico_tx_eco1,die_area_um2,7.98042e+06
+pamlico_tx_eco1,excepted_endpoints,2312
+pamlico_tx_eco1,exceptions,32
+pamlico_tx_eco1,hold_slack_ns,0.065296
+pamlico_tx_eco1,max_delays_ns,8
+pamlico_tx_eco1,period_ns,8.695
+pamlico_tx_eco1,power_mw,81.7336
+pamlico_tx_eco1,setup_slack_ns,0.033714
+pamlico_tx_eco1,signal_wire_above_metal5_um,-2.32831e-10
+pamlico_tx_eco1,synth_cells,67498
+pamlico_tx_eco1,timed_endpoints,54004
+pamlico_tx_eco1,wire_length_um,4.51539e+06
