@@ -828,7 +828,8 @@ def write_doc(path, command, netlist_path, tap, bist, status, counts, chains, ph
             f"{scan_chains.NUMBERS.get(TMS_RESET_CYCLES, TMS_RESET_CYCLES)} TCK cycles with TMS high,",
             "as the first step below does. The memory test sees Test-Logic-Reset through a",
             "two-flop synchronizer on clk_core, so the TAP must stay in it for at least",
-            "two core cycles. The first step keeps it there for at least one TCK cycle",
+            "four core cycles, the time that the start proof allows it. The first step",
+            "keeps it there for at least one TCK cycle",
             f"({tck} ns, or {tck / core:.1f} core cycles).",
         )
     lines += paragraph(
@@ -939,9 +940,9 @@ def main():
         missing = [clock for clock in ("clk_core", "clk_sample", "jtag_tck") if clock not in periods]
         if missing:
             raise DocError(f"no functional period for {', '.join(missing)}")
-        if tap["rule"] and periods["jtag_tck"] < 2 * periods["clk_core"]:
-            raise DocError("one TCK cycle in Test-Logic-Reset is shorter than the two core cycles "
-                           "that the memory test's synchronizer needs")
+        if tap["rule"] and periods["jtag_tck"] < 4 * periods["clk_core"]:
+            raise DocError("one TCK cycle in Test-Logic-Reset is shorter than the four core cycles "
+                           "that the memory test's synchronizer is given")
         for name in ("IDCODE", "BIST_STATUS", tap["start_instruction"]):
             if name not in tap["codes"]:
                 raise DocError(f"no IR_{name} in the RTL")
