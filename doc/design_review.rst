@@ -115,9 +115,11 @@ found after release 1.0 by reading the RTL and fixed in release 1.1.
        rst_n, once it sees the TAP in Test-Logic-Reset with no request
        pending. A start needs tap_reset_seen, so after rst_n the host must
        reset the TAP before a BIST_CTRL update.
-     - testbench run powerup in the sign-off netlist simulation (all-ones and
-       random starts), which fails on the release 1.0 netlist; proof
-       ``make prove-tap-start``
+     - testbench run powerup on the netlist from twelve random starts
+       (``make powerup-sim``), which ``make test-powerup-1.0`` shows failing
+       on the release 1.0 netlist; proof ``make prove-tap-start``. The
+       sign-off netlist simulation runs it too, but clocks every flop once
+       at time zero, so it does not show this case
    * - 12
      - The TAP powers up in Exit1-DR, Pause-DR or Exit2-DR with BIST_CTRL
        in the instruction register and dr_shift[0] at 1. The first TCK

@@ -261,8 +261,11 @@ register values and the traffic after each. The power-up run
 through rst_n. It sends a frame, checks it against the model at the DAC pins
 and checks that the memory test never runs. It then resets the TAP by TMS
 alone and reads BIST_STATUS over JTAG, which shows the test neither done nor
-running. The sign-off netlist simulation runs it from all ones and from
-random states.
+running. The project's own netlist simulation runs it from twelve random
+starts (``make powerup-sim``), and on the release 1.0 netlist five of them
+take a memory test. The sign-off netlist simulation runs it from all ones
+and from random states too, but clocks every flop once at time zero, so a
+request left in the TAP at power-up does not show there.
 
 Memory test
 -----------
