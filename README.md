@@ -155,9 +155,9 @@ Known weaknesses, none of them a failing check:
 - Release 1.1 reads the same IDCODE (0x15054001) and VERSION as release 1.0,
   so software cannot tell the two dies apart.
 - The release 1.0 bench read rst_n and mac_ready at the same instant, and
-  flagged mac_ready when rst_n fell exactly on a falling clk_core edge, as
-  from one random start on both netlists; the release 1.1 bench reads both
-  1 ps later. `tb/` keeps the released bench.
+  flagged mac_ready when rst_n fell exactly on a falling clk_core edge,
+  which happened from one random start on both netlists. The release 1.1
+  bench reads both 1 ps later; `tb/` keeps the released bench.
 - An assertion in the transform's RTL (fft.sv, the pre-processing's 16-bit
   range) is not disabled in reset, and fires at the first clock edge of a
   simulation whose registers start at random values; the sign-off bench
