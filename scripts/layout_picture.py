@@ -74,6 +74,7 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--mark", help="list of cells to mark in yellow (instance master x y, um)")
+    parser.add_argument("--mark-size", type=float, default=MARK_SIZE_UM, help="side of a mark, um")
     args = parser.parse_args()
 
     units, macros = placed_macros(args.def_file)
@@ -102,7 +103,7 @@ def main():
 
     marks = top.shapes(layout.layer(*MARK_LAYER))
     points = marked_points(args.mark) if args.mark else []
-    half = round(MARK_SIZE_UM / 2 / layout.dbu)
+    half = round(args.mark_size / 2 / layout.dbu)
     for x, y in points:
         x0 = round(x / layout.dbu)
         y0 = round(y / layout.dbu)

@@ -1,0 +1,40 @@
+# ECO 2: checks and extracted timing of the spliced layout
+
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/extract.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_def build/eco2/final/$design.def
+set eco_dir build/eco2/final
+
+# No antenna diode can be added in metal, so a violation stops the stage.
+set violations [check_antennas -report_file $eco_dir/antenna.rpt]
+puts "ECO2 antenna violations: $violations"
+if {$violations > 0} {
+  utl::error FLW 77 "$violations antenna violations after the ECO route."
+}
+check_placement -verbose
+
+write_db $eco_dir/$design.odb
+write_verilog $eco_dir/$design.v
+
+# extracted timing of every mode and corner, as at sign-off; the scenes take
+# the corners' wires when they are made
+read_corner_extraction $eco_dir/$design
+set_mode func
+set clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+source flow/modes.tcl
+add_test_modes
+source flow/reports.tcl
+source $platform/setRC.tcl
+report_stage $eco_dir
