@@ -33,6 +33,7 @@ SCAN_SEEDS ?= 1 2 3
 BIST_TESTS ?= host
 BIST_BENCH ?= tb/pamlico_tb.sv
 TEST_DOC_RTL ?= rtl
+TEST_DOC_RELEASE ?=
 BIST_SEEDS ?= 1 2 3
 BIST_RUN := $(CHECK_DIR)/bist
 
@@ -48,7 +49,8 @@ FOURSTATE_RUN ?= $(CHECK_DIR)/fourstate
 FOURSTATE_SEEDS ?= 1 2 3
 
 .PHONY: scan-chains scan-bench scan-sim scan-sim-run test-doc bist-sim four-state four-state-rtl \
-  four-state-netlist test-scan-break test-tap-check test-four-state powerup-sim test-powerup-1.0
+  four-state-netlist test-scan-break test-tap-check test-four-state powerup-sim test-powerup-1.0 \
+  test-doc-release
 
 # each netlist comes with its stage's DEF
 build/place/pamlico_tx.v: build/place/pamlico_tx.def
@@ -74,12 +76,15 @@ scan-sim-run: scan-bench
 test-doc: scan-chains
 	mkdir -p $(BIST_RUN)
 	python3 scripts/test_doc.py $(CHECK_NETLIST) --rtl $(TEST_DOC_RTL) --chains $(CHAINS_JSON) --doc $(TEST_DOC) \
-	  --vectors $(BIST_RUN)/bist_tap.svh \
-	  --command "make test-doc CHECK_NETLIST=$(CHECK_NETLIST) TEST_DOC_RTL=$(TEST_DOC_RTL)"
+	  --vectors $(BIST_RUN)/bist_tap.svh $(if $(TEST_DOC_RELEASE),--release $(TEST_DOC_RELEASE)) \
+	  --command "make test-doc CHECK_NETLIST=$(CHECK_NETLIST) TEST_DOC_RTL=$(TEST_DOC_RTL)$(if $(TEST_DOC_RELEASE), TEST_DOC_RELEASE=$(TEST_DOC_RELEASE))"
 
 bist-sim: $(CHECK_NETLIST) test-doc
 
 four-state: four-state-rtl four-state-netlist
+
+test-doc-release:
+	python3 tests/test_test_doc_release.py
 
 powerup-sim: $(CHECK_NETLIST) $(POWERUP_BENCH)
 

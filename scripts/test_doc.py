@@ -54,6 +54,35 @@ class DocError(Exception):
     pass
 
 
+# IDCODE and VERSION of the signed-off releases; a later release is read from
+# its RTL and must differ from all of them
+RELEASED_IDS = {"1.0": (0x15054001, 0x0001), "1.1": (0x15054001, 0x0001)}
+
+
+def read_version_rtl(path):
+    with open(path) as handle:
+        text = handle.read()
+    return verilog_number(need(r"ADDR_VERSION\s*:\s*read_data\s*=\s*([^;]+);", text, "VERSION").group(1))[0]
+
+
+def release_rows(release, idcode, version):
+    """Rows of IDCODE and VERSION for every release up to this one."""
+    if release in RELEASED_IDS:
+        if RELEASED_IDS[release] != (idcode, version):
+            raise DocError(f"the RTL reads IDCODE {idcode:#010x} and VERSION {version:#06x}, "
+                           f"not those of release {release}")
+        names = sorted(name for name in RELEASED_IDS if float(name) <= float(release))
+        ids = dict(RELEASED_IDS)
+    else:
+        for name, (old_idcode, old_version) in RELEASED_IDS.items():
+            if old_idcode == idcode or old_version == version:
+                raise DocError(f"release {release} reads the IDCODE or VERSION of release {name}")
+        names = sorted(RELEASED_IDS) + [release]
+        ids = dict(RELEASED_IDS, **{release: (idcode, version)})
+    return [[name, f"0x{ids[name][0]:08X}", f"0x{ids[name][0] >> 28:X}", f"0x{ids[name][1]:04X}"]
+            for name in names]
+
+
 def need(pattern, text, what, flags=0):
     match = re.search(pattern, text, flags)
     if not match:
@@ -679,7 +708,8 @@ def microseconds(cycles, period):
     return f"{cycles * period / 1000:,.2f} us"
 
 
-def write_doc(path, command, netlist_path, tap, bist, status, counts, chains, phases, periods):
+def write_doc(path, command, netlist_path, tap, bist, status, counts, chains, phases, periods,
+              release_table):
     tester = chains["tester"]
     tck = periods["jtag_tck"]
     width = tap["ir_width"]
@@ -779,6 +809,12 @@ def write_doc(path, command, netlist_path, tap, bist, status, counts, chains, ph
     if maker == 0:
         lines += paragraph("The manufacturer field 0x000 is not a JEDEC code, so a tester should",
                            "identify the die by its part number and version.")
+    if release_table:
+        lines += paragraph("Each release reads its own IDCODE and SPI register VERSION (address",
+                           "0x0001), except releases 1.0 and 1.1, which read the same values. A die",
+                           "that reads version field 0x1 may be either, so the tester follows the",
+                           "release 1.1 start rule for the memory test on it.")
+        lines += rst_table(["Release", "IDCODE", "Version field", "VERSION"], release_table)
 
     lines += ["BIST status", "~~~~~~~~~~~", ""]
     lines += paragraph(
@@ -928,6 +964,7 @@ def main():
     parser.add_argument("--lib", action="append", help="Liberty files of the cells and pads")
     parser.add_argument("--command", help="command named on the first line of the document")
     parser.add_argument("--seed", type=int, default=1, help="seed of the streams shifted through the TAP")
+    parser.add_argument("--release", help="release of the RTL, for the table of IDCODE and VERSION")
     args = parser.parse_args()
     random.seed(args.seed)
     sys.setrecursionlimit(20000)
@@ -937,6 +974,9 @@ def main():
         bist = read_bist_rtl(f"{args.rtl}/mbist.sv", f"{args.rtl}/pamlico_core.sv")
         tap["rule"] = read_start_rule(tap, f"{args.rtl}/mbist.sv", f"{args.rtl}/pamlico_core.sv")
         periods = read_periods(args.clocks)
+        release_table = []
+        if args.release:
+            release_table = release_rows(args.release, tap["idcode"], read_version_rtl(f"{args.rtl}/reg_file.sv"))
         missing = [clock for clock in ("clk_core", "clk_sample", "jtag_tck") if clock not in periods]
         if missing:
             raise DocError(f"no functional period for {', '.join(missing)}")
@@ -990,7 +1030,8 @@ def main():
     if args.doc and not faults:
         command = args.command or "python3 scripts/test_doc.py " + " ".join(sys.argv[1:])
         try:
-            write_doc(args.doc, command, args.netlist, tap, bist, status, counts, chains, phases, periods)
+            write_doc(args.doc, command, args.netlist, tap, bist, status, counts, chains, phases, periods,
+                      release_table)
         except (DocError, KeyError, StopIteration) as error:
             faults.append(f"document: {error}")
 
