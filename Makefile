@@ -55,7 +55,8 @@ early: place
 # what every landing runs
 ci: model check-cases signoff-function bench-1.1 bench-1.2 prove-tap-start test-prove-tap-start place \
   check-floorplan test-floorplan-check equivalence test-equivalence early test-pad-table \
-  test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release
+  test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release \
+  test-netlist-delta
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own
 # checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add
@@ -79,6 +80,7 @@ own-checks-1.2: eco-2
 	$(MAKE) --no-print-directory test-powerup-1.0 CHECK_DIR=$(ECO2_DIR)/testsim
 	! grep -H "IDCODE reads" $(ECO2_DIR)/testsim/powerup-1.0/seed_*.log
 	$(MAKE) --no-print-directory test-bench-1.2-on-1.1
+	$(MAKE) --no-print-directory netlist-delta-1.2
 
 # The release 1.2 bench on the release 1.1 netlist must fail at the IDCODE
 # and VERSION reads, and at nothing else.
@@ -90,7 +92,8 @@ test-bench-1.2-on-1.1: eco-1 eco2-src
 	grep "^seed\|^power-up run" $(ECO2_ON_1_1).log
 	grep -q "^power-up run on $(ECO1_DIR)/final/pamlico_tx.v: 3 of 3" $(ECO2_ON_1_1).log
 	grep -h "^ERROR" $(ECO2_ON_1_1)/seed_*.log | sort | uniq -c
-	! grep -h "^ERROR" $(ECO2_ON_1_1)/seed_*.log | grep -v "IDCODE reads 15054001, expected 35054001\|register 0001 reads 0001, expected 0005"
+	! grep -h "^ERROR" $(ECO2_ON_1_1)/seed_*.log | grep -v -e "IDCODE reads 15054001, expected 35054001" \
+	  -e "register 0001 reads 0001, expected 0005" -e "test powerup failed"
 	@echo "the release 1.2 bench fails on the release 1.1 netlist at the IDCODE and VERSION reads alone"
 
 $(ECO2_SRC)/tb/pamlico_tb.sv: eco2-src

@@ -5,7 +5,8 @@ ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
 
-.PHONY: eco2-src eco-2 handoff-1.2 handoff-manifest-1.2 spare-list-1.2 test-start-check-1.2
+.PHONY: eco2-src eco-2 handoff-1.2 handoff-manifest-1.2 spare-list-1.2 test-start-check-1.2 \
+  netlist-delta-1.2 test-netlist-delta
 
 # the release 1.2 patches go to a copy of the release 1.1 copy
 eco2-src: $(ECO2_SRC)/applied
@@ -75,6 +76,20 @@ $(ECO2_IMAGE): $(ECO2_FINAL_GDS) scripts/layout_picture.py
 	  || { cat $(ECO2_DIR)/final/picture.log; exit 1; }
 
 include tools/eco2.mk
+
+# The release 1.2 netlist is the signed-off release 1.1 netlist but for the
+# pins on the ECO's nets, and no transform register's cone reaches them. It
+# stands in for the sign-off equivalence of the transform's multipliers
+# (signoff/pending).
+DELTA_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+netlist-delta-1.2: $(ECO2_REPORT)
+	python3 scripts/netlist_delta.py $(ECO1_DIR)/final/pamlico_tx.v $(ECO2_DIR)/final/pamlico_tx.v \
+	  --changed $(ECO2_DIR)/patched/touched.txt --registers '^u_core\.u_fft\.' --liberty $(DELTA_LIBERTY) \
+	  > $(ECO2_DIR)/netlist_delta.log || { tail -n 12 $(ECO2_DIR)/netlist_delta.log; exit 1; }
+	cat $(ECO2_DIR)/netlist_delta.log
+
+test-netlist-delta:
+	python3 tests/eco/test_netlist_delta.py
 
 # hand-off views of release 1.2
 ECO2_HANDOFF = HANDOFF_DEF=$(ECO2_FINAL_DEF) HANDOFF_GDS=$(ECO2_FINAL_GDS) HANDOFF_DIR=build/handoff-1.2 \
