@@ -74,7 +74,8 @@ def main():
 
     state = f"commit {commit}"
     if changed:
-        state += f", with uncommitted changes to {len(changed)} tracked files"
+        names = ", ".join(line[3:] for line in changed)
+        state += f", with uncommitted changes to {len(changed)} tracked files ({names})"
     lines = [
         "Hand-off views",
         "==============",
