@@ -8,6 +8,10 @@ finding below changed the plan or the specification, and each names the test
 or run that covers it. Later work that changes the architecture gets the same
 review. Findings 11 and 12 are one weakness of the TAP and the memory test,
 found after release 1.0 by reading the RTL and fixed in release 1.1.
+Findings 13 to 17 come from reading the plan of release 1.2, a metal-only
+ECO on the release 1.1 database, against that database, its netlist and the
+flow. The runs that cover them belong to the release 1.2 sign-off, which has
+not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +138,62 @@ found after release 1.0 by reading the RTL and fixed in release 1.1.
        dr_shift[0] and request value, both orders of TCK and rst_n), which
        ``make test-prove-tap-start`` shows failing on the release 1.0 RTL for
        findings 11 and 12. The top testbench cannot force this TAP state.
+   * - 13
+     - The release 1.1 rules apply every patch in eco/ to their copy. A
+       release 1.2 patch placed beside rtl.patch would make "1.1" build with
+       the new values. Its DEF would then miss the hash in the release 1.1
+       hand-off manifest and stop the start check of release 1.2, and CI's
+       release 1.1 bench would run release 1.2 RTL.
+     - high
+     - The release 1.2 patches live in eco/1.2/ and are applied to a new
+       copy made from the release 1.1 copy. The release 1.1 rules are left
+       unchanged.
+     - the release 1.2 stage's start check against the release 1.1 hand-off
+       manifest in a clean ``make signoff``, which ``make
+       test-start-check-1.2`` shows failing on a changed file; CI's ``make
+       bench-1.1``, which still reads the release 1.1 IDCODE
+   * - 14
+     - VERSION cannot be changed by rewiring alone. Address 0 (0x5054) and
+       address 1 (0x0001) both read 0 in bit 1, so bit 1 has no address-1
+       term, and no net decodes address 1 by itself.
+     - medium
+     - The cones of the changed bits are read from the release 1.1 netlist
+       first. The values are chosen so that they only add terms, and the
+       spares and the fanout they need are counted before the goals are set.
+     - the release 1.2 bench reading IDCODE and VERSION on the release 1.2
+       netlist (sign-off netlist simulation of the release 1.2
+       configuration), which ``make test-bench-1.2-on-1.1`` shows failing
+       on the release 1.1 netlist; the goals of the frozen check
+   * - 15
+     - The flow's only antenna repair inserts diode cells, which a
+       metal-only ECO cannot add. A distant spare routed a long way on a low
+       metal layer would fail the antenna check.
+     - medium
+     - Each spare is chosen nearest the pins it serves, and the stage
+       routes only the ECO's nets, checks antennas on each of them and stops
+       on any violation. It never calls the diode repair.
+     - the sign-off antenna check on the release 1.2 layout; cells_added of
+       0 in the frozen check
+   * - 16
+     - After a functional change, the equivalence check compares the layout
+       with the RTL synthesized again, and the gate-level bench runs on that
+       netlist. With the release 1.1 netlist in its place, both fail at the
+       changed bits.
+     - medium
+     - The patched release 1.2 copy is synthesized with the unchanged
+       synthesis script as a reference netlist, which is not laid out.
+     - equivalence and gate-level simulation of the release 1.2
+       configuration. The equivalence check leaves the products of two
+       transform multipliers undecided, because synthesis mapped them anew;
+       ``make netlist-delta-1.2`` stands in (signoff/pending)
+   * - 17
+     - With one power-up bench for the release 1.2 run and for the run that
+       must fail on release 1.0, the release 1.2 bench fails every release
+       1.0 start at the IDCODE. The failure check on release 1.0 would then
+       pass even if the power-up fault never showed.
+     - medium
+     - Each power-up run uses the bench of its own release, and the release
+       1.0 failures must come from the memory-test checks.
+     - ``make powerup-sim`` on the release 1.2 netlist with the release 1.2
+       bench; ``make test-powerup-1.0`` with the release 1.1 bench, whose
+       record names the failing check

@@ -25,6 +25,13 @@ hand-off manifest lists the release 1.1 views. Its workload power is
 of those given below for release 1.0; the record of run release-1.1 gives
 its figures.
 
+Release 1.2 is a metal-only ECO on the release 1.1 database. It changes only
+the values of IDCODE and VERSION, so that software and the tester can tell it
+from the earlier dies (Release identification, below). The new logic is made
+by rewiring three spare cells of release 1.1, and no cell is added, removed,
+resized or moved. Release 1.2 has not been signed off yet. Its runs will be
+recorded as release-1.2, and no figure on this page comes from it.
+
 Die and pads
 ------------
 
@@ -286,6 +293,41 @@ the TAP reset is ignored, and BIST_STATUS then shows the test neither running
 nor done. Because rst_n leaves the TAP as it was, this reset is how the core
 tells a request from the host from one left in the TAP's flops at power-up.
 
+Release identification
+----------------------
+
+Software reads VERSION over SPI, and the tester reads IDCODE over JTAG after
+a TAP reset. The ID register reads 0x5054 in every release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Version field (bits 31:28)
+     - VERSION
+   * - 1.0
+     - 0x15054001
+     - 1
+     - 0x0001
+   * - 1.1
+     - 0x15054001
+     - 1
+     - 0x0001
+   * - 1.2
+     - 0x35054001
+     - 3
+     - 0x0005
+
+Release 1.2 is recognized by version field 3 or VERSION 0x0005. Both values
+are codes, so they are compared for equality and never as "at least". A die
+that reads version field 1 and VERSION 0x0001 is release 1.0 or 1.1, and no
+register tells which. The test program and the driver treat it as release
+1.1 and reset the TAP after every rst_n before a BIST_CTRL update (Memory
+test, above). That reset does no harm on release 1.0. A board that may carry
+a release 1.0 die also resets the TAP before rst_n rises, as described under
+Resets and start-up.
+
 Scan
 ----
 
@@ -313,10 +355,9 @@ Known limits
 - rst_n does not reset the TAP, and neither TAP reset changes the datapath,
   the output or the registers. After rst_n the memory test waits for a TAP
   reset before it takes a start (Memory test, above).
-- Release 1.1 reads the same IDCODE (0x15054001) and VERSION as release
-  1.0, so software cannot tell the two dies apart. A board that follows the
-  release 1.0 start-up, and a test program that resets the TAP after rst_n,
-  work with both.
+- Releases 1.0 and 1.1 read the same IDCODE and VERSION, and no register
+  tells these two dies apart. The start rules under Release identification,
+  above, work with either.
 - The MAC clock divider has no reset. It settles into its cycle within three
   core cycles of power-up, from any state, and mac_clk never carries a short
   pulse.

@@ -147,8 +147,8 @@ Registers
    * - 0x0001
      - VERSION
      - R
-     - 0x0001
-     - design revision
+     - 0x0001 or 0x0005
+     - design revision, by release (Identification, below)
    * - 0x0002
      - CONTROL
      - RW
@@ -213,6 +213,33 @@ Registers
 The BIST order of the macros is u_tc_ram, u_ci_ram0, u_ci_ram1, u_tm_ram,
 u_fft_ram0 to u_fft_ram3 and u_ob_ram0 to u_ob_ram2, bit 0 first.
 
+Identification
+~~~~~~~~~~~~~~
+
+ID reads 0x5054 in every release. VERSION and the TAP's IDCODE tell the
+releases apart, except 1.0 from 1.1, which read the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - VERSION
+     - IDCODE
+   * - 1.0
+     - 0x0001
+     - 0x15054001
+   * - 1.1
+     - 0x0001
+     - 0x15054001
+   * - 1.2
+     - 0x0005
+     - 0x35054001
+
+The values are codes and are compared for equality. A die that reads 0x0001
+(IDCODE version field 1) may be release 1.0 or 1.1, and the host resets the
+TAP after rst_n before a BIST_CTRL update (JTAG, below), as release 1.1
+requires.
+
 When several requests meet
 --------------------------
 
@@ -258,7 +285,7 @@ outside them, so the delay does not show at the pin.
      - Data register
    * - IDCODE
      - 0b0001 (after reset)
-     - 32 bits, 0x15054001
+     - 32 bits, 0x15054001 in releases 1.0 and 1.1, 0x35054001 in release 1.2
    * - BIST_CTRL
      - 0b0100
      - 1 bit; a 1 shifted in and updated starts the memory test, once the TAP has been reset after rst_n (below)

@@ -504,6 +504,41 @@ BIST_CTRL update, and a request before that is ignored. A TAP held in
 Test-Logic-Reset through the release of rst_n (jtag_trst_n pulsed at
 power-up and TCK still) meets the rule.
 
+Identification
+--------------
+
+The die identifies itself through the TAP's IDCODE and the VERSION register.
+The part number in IDCODE (bits 27:12) and the ID register both read 0x5054
+in every release. The version field of IDCODE (bits 31:28) and VERSION
+change with the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Version field
+     - VERSION
+   * - 1.0
+     - 0x15054001
+     - 1
+     - 0x0001
+   * - 1.1
+     - 0x15054001
+     - 1
+     - 0x0001
+   * - 1.2
+     - 0x35054001
+     - 3
+     - 0x0005
+
+Both are codes, and software compares them for equality, not order. Releases
+1.0 and 1.1 read the same values. A die that reads version field 1 or
+VERSION 0x0001 is therefore handled as release 1.1, with the TAP reset after
+rst_n described under Memory test, which does no harm on release 1.0. The
+values of release 1.2 were chosen because spare cells of release 1.1 can make
+them in metal alone (Release history, Release 1.2).
+
 Clocks
 ------
 
