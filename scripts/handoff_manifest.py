@@ -74,7 +74,7 @@ def main():
 
     state = f"commit {commit}"
     if changed:
-        names = ", ".join(line[3:] for line in changed)
+        names = ", ".join(line.split(None, 1)[-1] for line in changed)
         state += f", with uncommitted changes to {len(changed)} tracked files ({names})"
     lines = [
         "Hand-off views",

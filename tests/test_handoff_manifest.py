@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The hand-off manifest lists true sizes and digests, and refuses a missing view or a run without a name."""
+"""The hand-off manifest lists true sizes and digests, names uncommitted files, and refuses a missing view or a run without a name."""
 
 import hashlib
 import pathlib
@@ -55,7 +55,25 @@ def main():
                 print(f"FAIL {label}: exit {code}, expected '{message}'\n{output}")
                 failures += 1
 
-    print(f"{len(cases) + 1 - failures} passed, {failures} failed")
+        # a tree with an uncommitted change names the changed file
+        tree = folder / "tree"
+        (tree / "runs").mkdir(parents=True)
+        (tree / "runs" / "signoff.csv").write_text("name,figure,value\n")
+        for words in (["init", "-q"], ["add", "."],
+                      ["-c", "user.name=ci", "-c", "user.email=ci@invalid", "commit", "-q", "-m", "tree"]):
+            subprocess.run(["git", *words], cwd=tree, check=True, capture_output=True)
+        (tree / "runs" / "signoff.csv").write_text("name,figure,value\nx,y,1\n")
+        out = folder / "dirty.rst"
+        result = subprocess.run([sys.executable, str(SCRIPT), "--run", "test-2", "--out", str(out),
+                                 "--root", str(views), *map(str, files)], capture_output=True, text=True, cwd=tree)
+        text = out.read_text() if out.exists() else ""
+        if result.returncode == 0 and "uncommitted changes to 1 tracked files (runs/signoff.csv)" in text:
+            print("ok   an uncommitted change names its file")
+        else:
+            print(f"FAIL an uncommitted change: exit {result.returncode}\n{result.stdout}{result.stderr}\n{text}")
+            failures += 1
+
+    print(f"{len(cases) + 2 - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
