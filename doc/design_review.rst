@@ -10,8 +10,7 @@ review. Findings 11 and 12 are one weakness of the TAP and the memory test,
 found after release 1.0 by reading the RTL and fixed in release 1.1.
 Findings 13 to 17 come from reading the plan of release 1.2, a metal-only
 ECO on the release 1.1 database, against that database, its netlist and the
-flow. The runs that cover them belong to the release 1.2 sign-off, which has
-not been run yet.
+flow. The runs of release 1.2 that cover them are in its record.
 
 .. list-table::
    :header-rows: 1

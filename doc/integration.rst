@@ -29,8 +29,9 @@ Release 1.2 is a metal-only ECO on the release 1.1 database. It changes only
 the values of IDCODE and VERSION, so that software and the tester can tell it
 from the earlier dies (Release identification, below). The new logic is made
 by rewiring three spare cells of release 1.1, and no cell is added, removed,
-resized or moved. Release 1.2 has not been signed off yet. Its runs will be
-recorded as release-1.2, and no figure on this page comes from it.
+resized or moved. Its timing and power are those of release 1.1 (run
+release-1.2), and its sign-off is open on the equivalence check alone
+(release history).
 
 Die and pads
 ------------

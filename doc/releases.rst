@@ -1,8 +1,9 @@
 Release history
 ===============
 
-Pamlico-TX has three releases of the same die, and the last of them is
-still to be signed off. Release 1.0 is the frozen RTL taken through the whole
+Pamlico-TX has three releases of the same die. The last of them passes
+every check of the sign-off command but the equivalence check, which is
+open for a reason of the command itself. Release 1.0 is the frozen RTL taken through the whole
 flow. Each later release is an ECO on the database of the release before it,
 so the outline, the pad ring and the pins stay as they were, and every cell
 kept from the release before stays in its place. The RTL and the
@@ -32,11 +33,11 @@ changes to them as patches, which make applies to a copy of the sources.
      - 0x0001
      - SIGNOFF PASS, run release-1.1
    * - 1.2
-     - see the record of run release-1.2
+     - a301460
      - IDCODE and VERSION tell it from the earlier dies, in metal only
      - 0x35054001
      - 0x0005
-     - not run yet
+     - SIGNOFF OPEN (equiv, tool:), run release-1.2
 
 Release 1.0
 -----------
@@ -190,7 +191,9 @@ RUN=name`` writes its hand-off views.
 Release 1.2
 -----------
 
-The commit of release 1.2 is given in the record of run release-1.2.
+Release 1.2 is commit a301460 (a301460c2997d3bbd11a922e3dfecd7ea0eabc7d).
+The records of its runs were committed after it. It was built from a clean
+clone of the commit on 2026-12-26 as run release-1.2.
 
 Release 1.2 changes the version field of IDCODE (bits 31:28) from 1 to 3 and
 VERSION from 0x0001 to 0x0005, so that software and the tester can tell it
@@ -247,13 +250,51 @@ fifth revision.
      - "address 0 or 1" for VERSION bit 2
 
 No new cell can be added, and that includes the diodes that the flow's
-antenna repair inserts. The spares are therefore chosen nearest the pins
-they serve, and the ECO nets are routed to join their driver or climb to a
-higher layer near the gate. The stage checks antennas itself and does not
-call the diode repair (Design review, finding 15).
+antenna repair inserts. The stage takes the spare nearest the pins each gate
+serves, routes only the 13 changed nets while it holds every other net as
+special wiring, checks antennas on each net and stops on a violation. It
+never calls the diode repair (Design review, finding 15).
 
-Release 1.2 has not been signed off. Its results, commit and figures will be
-in the record of run release-1.2, and this page gives no figure for it.
+.. list-table:: Runs of release-1.2
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` with ``--record`` (whole run)
+     - SIGNOFF OPEN, 29 checks passed, open: equiv; every own check passed
+       on the 1.2 layout. The start checks found the rebuilt release 1.0
+       and 1.1 DEFs and databases equal to those in their manifests
+   * - ``signoff run --release`` of the release 1.2 configuration
+     - SIGNOFF FAIL, 30 checks passed, failed: equiv, since a release
+       allows nothing open
+   * - ``make handoff-1.2 RUN=release-1.2``
+     - 19 views, listed with their SHA-256 in the hand-off manifest of
+       release-1.2
+
+The equivalence check leaves the products of two FFT multipliers undecided
+against the resynthesized 1.2 copy, whose synthesis mapped them anew,
+although the ECO did not touch them. The row is in signoff/pending, and
+``make netlist-delta-1.2`` stands in: the 1.2 netlist is the signed-off 1.1
+netlist but for 11 pins on the ECO's 13 nets, and no cone of the transform
+reaches those nets. Release 1.2 is therefore not signed off.
+
+.. list-table:: Main figures of release-1.2
+   :header-rows: 1
+
+   * - Figure
+     - release-1.2
+   * - Worst setup and hold
+     - +0.034 ns (bist, slow), +0.065 ns (scan modes, fast), equal to
+       release 1.1 at every mode and corner
+   * - What changed against release 1.1
+     - 0 cells added, removed, resized or moved; 13 nets rerouted; ports,
+       pins, pin order, outline, placement and base layers unchanged
+   * - Workload power and static drop
+     - 81.74 mW, VDD 0.445%, VSS 0.369%
+   * - Antennas, DRC, LVS, router
+     - clean, without any diode added
+   * - DEF
+     - SHA-256 1a9a103c..., the same from two builds
 
 To rebuild release 1.2, ``make eco-2`` builds its layout, ``make signoff``
 signs it off with the own checks, and ``make handoff-1.2 RUN=name`` writes

@@ -24,3 +24,5 @@ final-10,final,0.448,0.00,0.096,0,0,2646761,ECO setup repair sizes up only; 22 c
 release-1.0,final,0.448,0.00,0.096,0,0,2646761,"clean clone of fc34385: the DEF of final-10 rebuilt; make signoff SIGNOFF PASS (whole run, --record) and signoff run --release SIGNOFF PASS; every own check passed"
 eco1-trial,final,0.443,0.00,0.096,0,0,2658377,"release 1.1 ECO on the release 1.0 database, in the working build: 227 patch cells in, 258 out, 51 spare groups, repair held to the patch (5 buffers, 24 hold buffers); sign-off full run all checks passed but record (no rows yet); found the host-run bench race from random start 3"
 release-1.1,final,0.443,0.00,0.096,0,0,2658377,"clean clone of f592b5b: release 1.0 rebuilt equal to its manifest, ECO DEF equal to eco1-trial; make signoff SIGNOFF PASS (whole run, --record) and signoff run --release SIGNOFF PASS; every own check passed"
+eco2-trial,final,0.373,0.00,0.096,0,0,2658377,"release 1.2 metal-only ECO on the release 1.1 database, in the working build: three spares rewired, 13 nets routed with every other net held (plain incremental routing had rerouted 15); stage timing now extracted from the spliced DEF, which reads the release 1.1 DEF the same; sign-off layout, logic and timing groups passed but equiv (72 multiplier registers undecided)"
+release-1.2,final,0.373,0.00,0.096,0,0,2658377,"clean clone of a301460: releases 1.0 and 1.1 rebuilt equal to their manifests, 1.2 DEF equal to eco2-trial; make signoff SIGNOFF OPEN (29 passed, equiv open as tool:), every own check passed; signoff run --release SIGNOFF FAIL on equiv alone"

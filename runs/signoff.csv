@@ -31,3 +31,19 @@ pamlico_tx_eco1,signal_wire_above_metal5_um,-2.32831e-10
 pamlico_tx_eco1,synth_cells,67498
 pamlico_tx_eco1,timed_endpoints,54004
 pamlico_tx_eco1,wire_length_um,4.51539e+06
+pamlico_tx_eco2,bench_bist_cycles,10271
+pamlico_tx_eco2,bench_symbol_cycles,4199
+pamlico_tx_eco2,cell_area_um2,1.16137e+06
+pamlico_tx_eco2,core_area_um2,4.33801e+06
+pamlico_tx_eco2,die_area_um2,7.98042e+06
+pamlico_tx_eco2,excepted_endpoints,2312
+pamlico_tx_eco2,exceptions,32
+pamlico_tx_eco2,hold_slack_ns,0.065295
+pamlico_tx_eco2,max_delays_ns,8
+pamlico_tx_eco2,period_ns,8.695
+pamlico_tx_eco2,power_mw,81.7353
+pamlico_tx_eco2,setup_slack_ns,0.033714
+pamlico_tx_eco2,signal_wire_above_metal5_um,0
+pamlico_tx_eco2,synth_cells,67116
+pamlico_tx_eco2,timed_endpoints,54004
+pamlico_tx_eco2,wire_length_um,4.51789e+06
