@@ -99,6 +99,11 @@ Known weaknesses, none of them a failing check:
   pads' current and IOVDD and IOVSS are not in the drop analysis.
 - The kit's antenna deck with the diode credit removed reported nothing on
   the 1.1 and 1.2 GDS, but was not seen to fail on a bad input.
+- The own skew and drop checks read the ECO stage's extraction, which for
+  release 1.2 comes from a session that reads the spliced DEF. That method
+  gives the flow's timing summary a func setup of +0.373 ns where release
+  1.1's database session gave +0.443 ns (the same on the 1.1 and 1.2 DEFs),
+  and the skew moved by up to 0.026 ns against release 1.1's record.
 
 ## Building and testing
 
