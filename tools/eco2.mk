@@ -5,6 +5,48 @@ $(ECO2_SYNTH): $(ECO2_DIR)/synth/inputs.sha256
 	  || { tail -n 30 $(ECO2_DIR)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO2_DIR)/synth/synth.log
 
+# the release 1.1 synthesis again, writing its operator choices, and the
+# release 1.2 reference built as they tell (the count of operators that
+# followed is FLOW-063)
+$(ECO2_CHOICES): $(ECO2_CHOICES_DIR)/inputs.sha256
+	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(ECO2_CHOICES_DIR) write $(ECO2_CHOICES) $(ECO1_RTL) \
+	  > $(ECO2_CHOICES_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO2_CHOICES_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO2_CHOICES_DIR)/synth.log
+
+$(ECO2_REF): $(ECO2_REF_DIR)/inputs.sha256
+	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(ECO2_REF_DIR) follow $(ECO2_CHOICES) $(ECO2_RTL) \
+	  > $(ECO2_REF_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO2_REF_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-063\|FLOW-040" $(ECO2_REF_DIR)/synth.log
+
+# trials of the reference (flow/eco2.mk)
+$(ECO2_TRIALS)/carried/carried_choices.txt: $(ECO2_REF) tools/carry_choices.py
+	mkdir -p $(dir $@)
+	python3 tools/carry_choices.py $(ECO2_CHOICES) $(ECO2_REF_DIR)/choices.txt --out $@
+
+$(ECO2_TRIALS)/carried/pamlico_tx.v: $(ECO2_TRIALS)/carried/carried_choices.txt
+	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(dir $@) follow $< $(ECO2_RTL) \
+	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
+	grep -h "FLOW-063\|FLOW-040" $(dir $@)synth.log
+
+$(ECO2_TRIALS)/choices-1.0/choices.txt: $(SYNTH_NETLIST) tools/synth_like.tcl
+	mkdir -p $(dir $@)
+	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(dir $@) write $@ $(FLOW_RTL) \
+	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
+	cmp $(dir $@)pamlico_tx.v $(SYNTH_NETLIST) \
+	  || { echo "the re-run differs from the release 1.0 synthesis $(SYNTH_NETLIST)"; rm -f $@; exit 1; }
+
+$(ECO2_TRIALS)/from-1.0/pamlico_tx.v: $(ECO2_TRIALS)/choices-1.0/choices.txt $(ECO2_REF)
+	mkdir -p $(dir $@)
+	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(dir $@) follow $< $(ECO2_RTL) \
+	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
+	grep -h "FLOW-063\|FLOW-040" $(dir $@)synth.log
+
+$(ECO2_TRIALS)/fft-kept/pamlico_tx.v: $(ECO2_REF)
+	mkdir -p $(dir $@)
+	SYNTH_KEEP_IN_PLACE=fft $(GATESYN) tools/synth_like.tcl $(dir $@) follow $(ECO2_CHOICES) $(ECO2_RTL) \
+	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
+	grep -h "FLOW-063\|FLOW-040" $(dir $@)synth.log
+
 $(ECO2_PATCHED_DEF): $(ECO2_DIR)/patched/inputs.sha256
 	$(PINNED) $(LAYPNR) -exit flow/eco_2.tcl > $(ECO2_DIR)/patched/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO2_DIR)/patched/eco.log; exit 1; }
