@@ -56,7 +56,7 @@ early: place
 ci: model check-cases signoff-function bench-1.1 bench-1.2 prove-tap-start test-prove-tap-start place \
   check-floorplan test-floorplan-check equivalence test-equivalence early test-pad-table \
   test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release \
-  test-netlist-delta
+  test-netlist-delta test-cone-compare choices-1.1 test-cone-check-1.2
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own
 # checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add
@@ -69,9 +69,18 @@ ECO2_CHECKS = CHECK_NETLIST=$(ECO2_DIR)/final/pamlico_tx.v CHECK_DEF=$(ECO2_FINA
   FOURSTATE_RTL=$(ECO2_SRC)/rtl BIST_BENCH=$(ECO2_SRC)/tb/pamlico_tb.sv BIST_TESTS="host powerup" \
   TEST_DOC_RTL=$(ECO2_SRC)/rtl TEST_DOC_RELEASE=1.2 POWERUP_BENCH=$(ECO2_SRC)/tb/pamlico_tb.sv
 
+# The cone check of the equivalence reference runs before the sign-off; a
+# failure is kept and ends make with an error after the own checks, so that
+# the sign-off and every own check still run.
 signoff: eco-2
+	rm -f $(ECO2_DIR)/cone_check.failed
+	$(MAKE) --no-print-directory cone-check-1.2 || touch $(ECO2_DIR)/cone_check.failed
+	$(MAKE) --no-print-directory test-cone-check-1.2
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pamlico_tx_eco2
 	$(MAKE) --no-print-directory own-checks-1.2
+	@if [ -e $(ECO2_DIR)/cone_check.failed ]; then \
+	  echo "make signoff: the cone check of the release 1.2 reference failed (build/eco2/cone_check.log)"; \
+	  exit 1; fi
 
 # The release 1.0 netlist must fail the power-up run of the release 1.1
 # bench, whose IDCODE is that of release 1.0, so that no start fails there.

@@ -1,9 +1,11 @@
 include = ["signoff/pamlico_tx.limits.toml", "signoff/crossings.toml", "signoff/crossings_eco1.toml", "signoff/pamlico_tx.common.toml"]
 design = "eco/1.2/design.json"
 
-# -D synth=... -D layout=... runs the release 1.2 bench on other netlists
+# The reference of equivalence and of the netlist simulation is the patched
+# 1.2 copy built like the release 1.1 synthesis (make reference-1.2).
+# -D synth=... -D layout=... runs the release 1.2 bench on other netlists.
 [vars]
-synth = "build/eco2/synth/pamlico_tx.v"
+synth = "build/eco2/reference/pamlico_tx.v"
 layout = "build/eco2/final"
 
 [files]
