@@ -64,3 +64,12 @@ $(ECO2_REPORT): $(ECO2_FINAL_DEF) $(FLOW_SDC) $(BACKEND_TCL) $(EXTRACT_FILES) fl
 	  || { tail -n 30 $(ECO2_DIR)/final/final.log; exit 1; }
 	grep -h "^ECO2" $(ECO2_DIR)/final/final.log
 	cat $@
+
+# excerpt of the synthesis logs of the release 1.2 reference and its trials,
+# committed as tools/logs/reference-1.2.txt
+.PHONY: reference-log-1.2
+reference-log-1.2: $(ECO2_REF) reference-trials-1.2
+	{ echo "# Written by make reference-log-1.2 (tools/eco2.mk) from the synthesis logs; do not edit."; \
+	  for dir in $(ECO2_CHOICES_DIR) $(ECO2_REF_DIR) $(foreach trial,$(ECO2_TRIAL_NAMES),$(ECO2_TRIALS)/$(trial)); do \
+	    echo "== $$dir"; grep -h "FLOW-063\|FLOW-040" $$dir/synth.log || exit 1; done; } > tools/logs/reference-1.2.txt
+	cat tools/logs/reference-1.2.txt
