@@ -56,7 +56,7 @@ early: place
 ci: model check-cases signoff-function bench-1.1 bench-1.2 prove-tap-start test-prove-tap-start place \
   check-floorplan test-floorplan-check equivalence test-equivalence early test-pad-table \
   test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release \
-  test-netlist-delta test-cone-compare choices-1.1 test-cone-check-1.2
+  test-netlist-delta test-cone-compare choices-1.1 test-cone-check-1.2 test-gds-shapes
 
 # The whole sign-off, from a clean checkout to GDS, then the project's own
 # checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add

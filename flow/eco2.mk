@@ -159,9 +159,18 @@ netlist-delta-1.2: $(ECO2_REPORT)
 test-netlist-delta:
 	python3 tests/eco/test_netlist_delta.py
 
-.PHONY: test-cone-compare
+.PHONY: test-cone-compare test-gds-shapes compare-gds-1.2
 test-cone-compare:
 	python3 tests/eco/test_cone_compare.py
+
+# The release 1.2 GDS against an earlier build of it (GDS_BEFORE=path), by
+# shapes, since a GDS holds the time it was written.
+compare-gds-1.2: $(ECO2_FINAL_GDS)
+	@test -n "$(GDS_BEFORE)" || { echo "compare-gds-1.2: give GDS_BEFORE=path"; exit 1; }
+	python3 scripts/gds_shapes_equal.py $(GDS_BEFORE) $(ECO2_FINAL_GDS)
+
+test-gds-shapes:
+	python3 tests/test_gds_shapes_equal.py
 
 # hand-off views of release 1.2
 ECO2_HANDOFF = HANDOFF_DEF=$(ECO2_FINAL_DEF) HANDOFF_GDS=$(ECO2_FINAL_GDS) HANDOFF_DIR=build/handoff-1.2 \
