@@ -10,7 +10,11 @@ review. Findings 11 and 12 are one weakness of the TAP and the memory test,
 found after release 1.0 by reading the RTL and fixed in release 1.1.
 Findings 13 to 17 come from reading the plan of release 1.2, a metal-only
 ECO on the release 1.1 database, against that database, its netlist and the
-flow. The runs of release 1.2 that cover them are in its record.
+flow. The runs of release 1.2 that cover them are in its record. Findings 18
+to 22 come from reading release 1.2 as landed, whose equivalence row blamed
+the sign-off command, and the plan to sign it off, against the requirements,
+the release 1.2 scripts and records, and the synthesis tool's notes on
+building like an earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +187,9 @@ flow. The runs of release 1.2 that cover them are in its record.
        synthesis script as a reference netlist, which is not laid out.
      - equivalence and gate-level simulation of the release 1.2
        configuration. The equivalence check leaves the products of two
-       transform multipliers undecided, because synthesis mapped them anew;
-       ``make netlist-delta-1.2`` stands in (signoff/pending)
+       transform multipliers undecided, since the fresh synthesis built them
+       otherwise than the layout holds them (finding 18); ``make
+       netlist-delta-1.2`` stands in (signoff/pending)
    * - 17
      - With one power-up bench for the release 1.2 run and for the run that
        must fail on release 1.0, the release 1.2 bench fails every release
@@ -196,3 +201,59 @@ flow. The runs of release 1.2 that cover them are in its record.
      - ``make powerup-sim`` on the release 1.2 netlist with the release 1.2
        bench; ``make test-powerup-1.0`` with the release 1.1 bench, whose
        record names the failing check
+   * - 18
+     - The equivalence row of release 1.2 was not the command's fault. Its
+       reference was a fresh synthesis of the 1.2 copy, 382 cells smaller
+       than the release 1.1 synthesis for two changed constants, with other
+       multipliers than the layout's, and every attempt listed went at the
+       prover, none at the reference. The release history repeated the
+       claim.
+     - high
+     - The reference is built like the synthesis whose cones the layout
+       holds (its operator choices written by a re-run and followed), and
+       the row and the release history are corrected.
+     - equiv of the release 1.2 configuration in the whole run and the
+       release run (run release-1.2-ref). The reference built so still
+       leaves the same 72 registers undecided; the row now names the lanes
+       and the trials, without 'tool:'
+   * - 19
+     - Nothing showed that building like the earlier run took effect before
+       an hour-long proof, and lanes 0 and 1 had already moved once.
+     - medium
+     - The reference's multiplier and transform cones are compared with the
+       release 1.1 synthesis's by cell type and connection, and the
+       comparison is seen failing on the fresh 1.2 synthesis; equiv and
+       gatesim are tried on the working build first.
+     - ``make cone-check-1.2`` and ``make test-cone-check-1.2``. The check
+       fails on the fresh synthesis and on the reference alike, since
+       synthesis draws its cells anew after any change of the text; the
+       share of the lanes' inner functions found in the release 1.1
+       synthesis tells lanes 0 and 1 (17% and 7%) from lane 2 (67%)
+   * - 20
+     - The synthesis log counts the operators that followed but not which
+       did not, so a remaining row could claim what nothing showed, and a
+       tool message would be quoted outside the tools folder.
+     - medium
+     - The cone comparison names the lanes and cell counts that differ; the
+       row is written in plain words with the trials made, and begins with
+       'tool:' only if the cones are equal and the proof still stops.
+     - the cone check's report; ``make reference-trials-1.2``;
+       signoff/pending
+   * - 21
+     - A rebuilt GDS may not keep its byte hash, since a write time can be
+       stored in it, while the records compared DEF and database hashes and
+       the fill by shapes.
+     - medium
+     - The DEF and database hashes are compared, and the GDS by its
+       shapes; the signing run writes a new hand-off manifest.
+     - the start checks and the release 1.2 manifest of run
+       release-1.2-ref
+   * - 22
+     - The TAP and memory-test cones of the layout came from the release
+       1.1 synthesis, not release 1.0's, so choices from the release 1.0
+       run would build them afresh.
+     - low
+     - The choices come from a re-run of the release 1.1 synthesis, checked
+       equal to the rebuilt release 1.1 netlist; a later ECO uses the latest
+       synthesis whose cones the layout holds.
+     - ``make choices-1.1``, part of ``make signoff`` and CI

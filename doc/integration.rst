@@ -342,6 +342,27 @@ chains hold 943 or 944 flops each, 7,551 in all (release-1.0), and their order,
 clocks and lockup latches come in the scan chain files of the hand-off. The
 TAP is not on the chains and stays usable in scan mode.
 
+Later ECOs
+----------
+
+Every later ECO starts from the database of the release before it, checked
+against that release's hand-off manifest, and keeps its RTL and bench
+changes as patches applied to a copy of the sources.
+
+A functional ECO is proved against a reference: the patched RTL synthesized
+again, which is not laid out. Its reference is built like the latest
+synthesis whose cones the layout holds, so that its operators follow that
+run's choices. For an ECO on release 1.2 that is the release 1.1 synthesis,
+whose choices ``make choices-1.1`` writes from a re-run that must equal it
+byte for byte. ``make cone-check-1.2`` shows how the result is compared with
+that synthesis before any sign-off run. Release 1.2 shows the limit of the
+rule: after any change of the text, synthesis draws its cells anew, and the
+complex multipliers of FFT lanes 0 and 1 came out in another form even with
+every operator followed, so the sign-off equivalence leaves their products
+undecided (release history), although the ECO changed nothing near them.
+The cone check's share of inner functions found in the earlier synthesis
+shows such a lane before the hour-long proof is run.
+
 Known limits
 ------------
 

@@ -2,8 +2,10 @@ Release history
 ===============
 
 Pamlico-TX has three releases of the same die. The last of them passes
-every check of the sign-off command but the equivalence check, which is
-open for a reason of the command itself. Release 1.0 is the frozen RTL taken through the whole
+every check of the sign-off command but the equivalence check, which leaves
+the products of two FFT multiplier lanes undecided because the reference
+netlist builds those lanes otherwise than the layout holds them; it is not
+signed off. Release 1.0 is the frozen RTL taken through the whole
 flow. Each later release is an ECO on the database of the release before it,
 so the outline, the pad ring and the pins stay as they were, and every cell
 kept from the release before stays in its place. The RTL and the
@@ -37,7 +39,7 @@ changes to them as patches, which make applies to a copy of the sources.
      - IDCODE and VERSION tell it from the earlier dies, in metal only
      - 0x35054001
      - 0x0005
-     - SIGNOFF OPEN (equiv, tool:), run release-1.2
+     - SIGNOFF OPEN (equiv), runs release-1.2 and release-1.2-ref
 
 Release 1.0
 -----------
@@ -209,7 +211,8 @@ rules and patches build release 1.1 as before (Design review, finding 13).
 The stage starts by checking the rebuilt release 1.1 layout against the
 release 1.1 hand-off manifest. The patched copy is also synthesized as a
 reference netlist for the equivalence check and the gate-level simulation,
-but it is not laid out.
+but it is not laid out; since run release-1.2-ref it is built like the
+release 1.1 synthesis (below).
 
 The values were chosen after reading the cones of the changed bits in the
 release 1.1 netlist, so that each change only adds a term to a bit.
@@ -271,12 +274,49 @@ never calls the diode repair (Design review, finding 15).
      - 19 views, listed with their SHA-256 in the hand-off manifest of
        release-1.2
 
-The equivalence check leaves the products of two FFT multipliers undecided
-against the resynthesized 1.2 copy, whose synthesis mapped them anew,
-although the ECO did not touch them. The row is in signoff/pending, and
-``make netlist-delta-1.2`` stands in: the 1.2 netlist is the signed-off 1.1
+Release 1.2 was first recorded SIGNOFF OPEN at commit a301460 (run
+release-1.2). The equivalence check left the products of FFT multiplier
+lanes 0 and 1 (72 registers) undecided against a fresh synthesis of the 1.2
+copy, and the pending row blamed the command's prover. That was wrong: the
+command did what its notes say, it had proved the same layout cones in
+releases 1.0 and 1.1 against syntheses built like them, and the fresh
+synthesis built these two multipliers otherwise (Design review, finding 18).
+
+The sign-off was therefore run again at commit 47ec38f (run release-1.2-ref)
+on the same layout, with the reference built like the release 1.1
+synthesis, whose cones the layout holds: that synthesis is run again with
+its operator choices written out, and must equal the rebuilt release 1.1
+netlist byte for byte (it did), and the 1.2 copy is built following them.
+221 of 225 operators followed; the 4 that did not are the sums of products
+of lanes 0 and 1. A comparison of the reference's cones with the release 1.1
+synthesis's (``make cone-check-1.2``) fails on every lane, since synthesis
+draws its cells anew after any change of the text, and shows lanes 0 and 1
+built in another form as well. Equiv left the same 72 registers undecided,
+and so did three further references (the 4 operators' choices carried over,
+the release 1.0 run's choices, the transform kept as its own module). The
+row in signoff/pending now says so in plain words, and ``make
+netlist-delta-1.2`` stands in: the 1.2 netlist is the signed-off 1.1
 netlist but for 11 pins on the ECO's 13 nets, and no cone of the transform
-reaches those nets. Release 1.2 is therefore not signed off.
+reaches those nets. Release 1.2 is not signed off.
+
+.. list-table:: Runs of release-1.2-ref (commit 47ec38f, the same layout)
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` with ``--record`` (whole run)
+     - SIGNOFF OPEN, 29 checks passed, open: equiv; every own check passed.
+       The start checks found the rebuilt release 1.0 and 1.1 DEFs and
+       databases equal to their manifests, and the rebuilt release 1.2 DEF
+       and database equal those of run release-1.2; its GDS equals that
+       run's by shapes, with other bytes. make ended with an error after the
+       own checks, because the cone check of the reference failed
+   * - ``signoff run --release`` of the release 1.2 configuration
+     - SIGNOFF FAIL, 30 checks passed, failed: equiv, since a release
+       allows nothing open; record compared 18 figures
+   * - ``make handoff-1.2 RUN=release-1.2-ref``
+     - 19 views, listed in the release 1.2 hand-off manifest (the manifest of
+       run release-1.2 is kept beside it)
 
 .. list-table:: Main figures of release-1.2
    :header-rows: 1
@@ -293,9 +333,13 @@ reaches those nets. Release 1.2 is therefore not signed off.
      - 81.74 mW, VDD 0.445%, VSS 0.369%
    * - Antennas, DRC, LVS, router
      - clean, without any diode added
-   * - DEF
-     - SHA-256 1a9a103c..., the same from two builds
+   * - DEF and database
+     - SHA-256 1a9a103c... and 0d6ae483..., the same from three builds
+   * - Cells
+     - 67,264 in the reference (sign-off size check), 79,932 placed, 864
+       spares left
 
-To rebuild release 1.2, ``make eco-2`` builds its layout, ``make signoff``
-signs it off with the own checks, and ``make handoff-1.2 RUN=name`` writes
-its hand-off views.
+To rebuild release 1.2, ``make eco-2`` builds its layout and its reference,
+``make signoff`` runs the cone check, the sign-off and the own checks, and
+``make handoff-1.2 RUN=name`` writes its hand-off views. ``make
+reference-trials-1.2`` rebuilds the three further references.

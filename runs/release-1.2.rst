@@ -48,7 +48,7 @@ check in each.
      - ``make handoff-1.2 RUN=release-1.2``
      - 3 min 13 s
      - 19 views written under build/handoff-1.2; the manifest is
-       `handoff-1.2 <handoff-1.2.rst>`_
+       `handoff-1.2-a301460 <handoff-1.2-a301460.rst>`_
 
 The start checks found the rebuilt release 1.0 DEF and database equal to
 those in runs/handoff.rst (SHA-256 68cb1a7e... and 7dc90b12...) and the
@@ -377,15 +377,17 @@ The sign-off equivalence check leaves the next state of 72 registers
 undecided: the 18-bit products scaled_re_q and scaled_im_q of FFT
 multiplier lanes 0 and 1. In the layout these cones are release 1.1's,
 mapped by the release 1.0 synthesis, and the release 1.1 sign-off proved
-them against its own synthesis. Synthesis of the patched 1.2 copy, where
-only two constants changed, mapped these two multipliers anew (4,601 and
-4,612 cone cells against 4,958 and 4,751), and the command's prover stops at
-its conflict limit, which patience does not raise. The row is in
-signoff/pending with the reason 'tool:'. ``make netlist-delta-1.2`` stands
-in: the 1.2 netlist is the signed-off 1.1 netlist but for the 11 pins above,
-and no cone of the transform's 2,273 registers (31,856 cells) reaches a
-changed net, so the release 1.1 proof of these cones holds. The rtl check
-(these points on random cycles, as in release 1.1) and the netlist
+them against its own synthesis. The reference of this run was a fresh
+synthesis of the patched 1.2 copy (67,116 cells), which built these two
+multipliers otherwise. The row that this run recorded gave the reason
+'tool:' and blamed the command's prover; that was wrong, since the command
+did what its notes say and every attempt listed went at the prover, none at
+the reference. Run release-1.2-ref (below) builds the reference like the
+release 1.1 synthesis and records what that changed; the row now names the
+lanes and the trials. ``make netlist-delta-1.2`` stands in: the 1.2 netlist
+is the signed-off 1.1 netlist but for the 11 pins above, and no cone of the
+transform's 2,273 registers (31,856 cells) reaches a changed net. The rtl
+check (these points on random cycles, as in release 1.1) and the netlist
 simulation pass. An equivalence run of the final netlist against the 1.2 RTL
 by the project's own tool, with the release 1.0 synthesis stages as hints,
 ran out of its 40-minute budget on the same multipliers and is not part of
@@ -394,11 +396,213 @@ the flow.
 Manifest
 --------
 
-`handoff-1.2 <handoff-1.2.rst>`_ lists the 19 views of ``make handoff-1.2
+`handoff-1.2-a301460 <handoff-1.2-a301460.rst>`_ lists the 19 views of ``make handoff-1.2
 RUN=release-1.2`` with their SHA-256, and the DEF and database they were
 written from. It was listed at commit a301460 with one uncommitted tracked
 file, runs/signoff.csv, which ``--record`` had just written and which the
 records commit holds. The rule's manifest cut that file's name short
 (``uns/signoff.csv``); the manifest script was mended and run again on the
 same views with the rule's own arguments, and its test now checks the name.
+That manifest was kept under this name when run release-1.2-ref wrote
+runs/handoff-1.2.rst; the two list the same DEF and database, and their
+GDS differ in bytes alone (Layout identity, below).
 
+
+Sign-off with the reference built like release 1.1 (run release-1.2-ref)
+==========================================================================
+
+The same layout was signed off again with the equivalence reference built
+like the synthesis whose cones it holds. The runs below started from a clean
+clone of commit 47ec38f on 2026-12-26, with build/ empty, on the 15-core
+machine.
+
+.. list-table:: The runs
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Wall time
+     - Verdict
+   * - release-1.2-ref (whole)
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: releases 1.0,
+       1.1 and 1.2 rebuilt in turn with their start checks, the re-run of
+       the release 1.1 synthesis with its identity check, the reference, its
+       cone check and the cone check's run on the fresh synthesis,
+       ``signoff run --record`` on the release 1.2 configuration, then every
+       own check
+     - 102 min 5 s in all: layouts, re-run, reference and the two cone
+       checks 12 min, sign-off 67 min 18 s, own checks 22 min 44 s
+     - SIGNOFF OPEN, 29 passed, open: equiv (the same 72 registers, listed
+       in signoff/pending); not applicable: rebuilt, levels, faults, record
+       (16 figures written to runs/signoff.csv). Every own check
+       passed: scan chains (8 chains of 943 and 944 flops), scan flush and
+       pattern, BIST through the TAP and the host and power-up runs from
+       three random starts, the test description, four-state, skew,
+       TopMetal2 spacing, the BIST drop, power-up from 12 random starts (0
+       failed), the release 1.0 failure (5 of 12, first at the tone-map
+       check), the 1.2 bench's failure on the 1.1 netlist at the two reads
+       alone, and the netlist delta. make then ended with an error, because
+       the cone check of the reference had failed (below)
+   * - release-1.2-ref (release)
+     - ``signoff run signoff/pamlico_tx_eco2.toml -j 6 --release`` on the
+       same layout, started when ``--record`` had ended, beside the own
+       checks
+     - 51 min 32 s
+     - SIGNOFF FAIL, 30 passed, failed: equiv (the same 72 registers; a
+       release allows nothing open, so the pending row does not hold
+       there); not applicable: rebuilt, levels, faults. record compared 18
+       figures with the rows just written. DRC ran without the kit's extra
+       rules, as the command runs a release of over 10,000 cells
+   * - release-1.2-ref (hand-off)
+     - ``make handoff-1.2 RUN=release-1.2-ref``
+     - 2 min 43 s
+     - 19 views under build/handoff-1.2, run beside the release run; the
+       manifest is `handoff-1.2 <handoff-1.2.rst>`_, listed at 47ec38f with
+       one uncommitted tracked file, runs/signoff.csv, which ``--record``
+       had written (the records commit holds it)
+
+The layouts, the re-run, the reference and the two cone checks took 12 min
+from the start of ``make signoff`` to the start of the sign-off command,
+which then took 67 min 18 s (equiv 1,001 s; DRC with the kit's extra rules
+4,038 s, beside the other checks).
+
+Layout identity
+---------------
+
+The start checks found the rebuilt release 1.0 DEF and database equal to
+those in runs/handoff.rst (68cb1a7e... and 7dc90b12...) and the rebuilt
+release 1.1 DEF and database equal to those in runs/handoff-1.1.rst
+(05a4a2b4... and beae259e...). The rebuilt release 1.2 DEF and database
+equal those in the release 1.2 manifest of run release-1.2 (1a9a103c... and
+0d6ae483...). Its GDS differs in bytes (59c33c03... against 3899b837...),
+since a GDS holds the time it was written; ``scripts/gds_shapes_equal.py``
+(commit 9d0eeb9, run by hand on the two builds, 11 s) found the same 601
+cells with the same shapes on every layer as the GDS of run release-1.2,
+which was still on the machine. The sign-off figures of this run are those
+of run release-1.2 in every slack, power, drop, frozen, corner, electrical,
+clock, routing, antenna and LVS item (compared item by item in the two
+report files); only the cell figures of the reference differ.
+
+The reference
+-------------
+
+- Re-run of the release 1.1 synthesis, writing its operator choices: its
+  netlist equals the rebuilt release 1.1 synthesis byte for byte (SHA-256
+  aea50b33..., 67,527 cells in the synthesis report), so make went on.
+- The patched 1.2 copy, synthesized with the same settings and following
+  those choices: 221 of its 225 operators were built as the release 1.1 run
+  built them; the 4 that were not are the two sums of products of lane 0
+  and of lane 1 (32-bit, of two 16 x 16 products each). The reference has
+  67,293 cells in the synthesis report, 67,264 by the sign-off size check
+  (the fresh synthesis of run release-1.2: 67,145 and 67,116; the release
+  1.1 synthesis: 67,527 and 67,498). The log lines are in
+  tools/logs/reference-1.2.txt.
+
+The cone check
+--------------
+
+``make cone-check-1.2`` compares the cones of the transform's 2,273
+registers in the reference with those of the release 1.1 synthesis, by cell
+type and connection, and reports each multiplier lane's product registers
+(scaled_re_q and scaled_im_q, 36 a lane). It also gives, for information,
+the share of the functions computed inside each lane's cones (from 256
+random states) that are found inside the release 1.1 synthesis's.
+
+.. list-table:: Cone check, run release-1.2-ref
+   :header-rows: 1
+
+   * - Candidate
+     - Lane 0 cells (1.1: 4,938)
+     - Lane 1 cells (1.1: 4,761)
+     - Lane 2 cells (1.1: 4,470)
+     - Functions found, lanes 0, 1, 2
+     - Transform registers with another cone
+     - Verdict
+   * - fresh 1.2 synthesis (``make test-cone-check-1.2``, must fail)
+     - 4,602
+     - 4,613
+     - 4,480
+     - 17%, 7%, 67%
+     - 1,661 of 2,273
+     - FAIL, lanes 0, 1 and 2 named: the expected failure
+   * - reference built like release 1.1 (``make cone-check-1.2``)
+     - 4,614
+     - 4,685
+     - 4,483
+     - 17%, 7%, 67%
+     - 1,626 of 2,273
+     - FAIL, lanes 0, 1 and 2 named
+
+Both fail, so the check did not tell the new reference from the fresh
+synthesis, and ``make signoff`` ended with an error after the own checks, as
+it is written to. Two things show in the report. After any change of the
+text, synthesis draws its cells anew, so every lane, lane 2 included, has
+other cells, and so has most of the transform's control; strict equality by
+cell type and connection is then out of reach for any resynthesis of a
+changed text. And lanes 0 and 1 differ in form as well: only 17% and 7% of
+the functions inside their cones are found in the release 1.1 synthesis,
+against 67% for lane 2. The same measure between the release 1.0
+synthesis, whose lanes the layout holds, and the release 1.1 synthesis,
+which the release 1.1 sign-off proved against the layout, is 54%, 60% and
+69%, and against the layout's own netlist the
+reference gives 17%, 7% and 66%. A reading of the lanes' cones by logic
+depth against the layout's netlist (by hand, with a script outside the
+flow, on the working build) shows where. Of the functions of the layout's
+lane 0 within 20 gates of its registers, the reference holds 59% and the
+release 1.1 synthesis 78%; from 28 gates on, 4% against 44%. In lane 1 the
+reference holds 54% against 80% within 20 gates, and 1% against 60% from 24
+gates on: the deep levels, where the partial products are summed, are built
+otherwise. Equiv leaves exactly the products of these two lanes undecided.
+
+Trials of the reference
+-----------------------
+
+Three further references were built with ``make reference-trials-1.2``
+(working build, after commit 24421c7; the same netlists as the trials first
+built by hand) and tried with ``signoff run signoff/pamlico_tx_eco2.toml
+--only equiv -D synth=...`` on the working build of the same layout. The
+reference itself was tried first the same way, with gatesim: gatesim passed
+(18 of 18), equiv left 72 registers undecided (670 s).
+
+.. list-table:: Trials
+   :header-rows: 1
+
+   * - Trial
+     - Why
+     - Operators followed
+     - Functions found, lanes 0, 1, 2
+     - equiv
+   * - the release 1.1 choices carried to the 4 operators that did not
+       follow (the lines at the same place in both choice files)
+     - every operator then follows the release 1.1 run
+     - 225 of 225
+     - 17%, 7%, 70%
+     - 72 undecided, the same registers (647 s)
+   * - the choices of the release 1.0 synthesis, run again and equal to it
+       byte for byte
+     - the layout's lanes come from that run
+     - 206 of 225 (the TAP and memory-test operators of release 1.1 are not
+       in it)
+     - 18%, 7%, 66%
+     - 72 undecided, the same registers (653 s)
+   * - the transform kept as its own module, built in place, following the
+       release 1.1 choices
+     - a change outside the transform could no longer reach it
+     - 80 of 226; the estimate misses the clock by 0.25 ns
+     - 15%, 4%, 50%
+     - 72 undecided, the same registers (647 s)
+
+A further trial gave the 4 operators the release 1.1 lines in the other
+pairing of the two lanes (by hand, not in the flow): 225 of 225 followed,
+and the same 17% and 7%. No trial brought lanes 0 and 1 near the layout's,
+and none changed the undecided points.
+
+Open
+----
+
+The equivalence row stays in signoff/pending, now in plain words: the
+reference's multipliers in lanes 0 and 1 are built otherwise than the
+layout's, with the reference and the three trials named, each leaving the
+same 72 registers undecided. It does not begin with 'tool:', since the
+cones differ. Release 1.2 is therefore still not signed off. The cone check
+fails on the reference; it stays in ``make signoff`` as a listed miss.

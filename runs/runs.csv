@@ -26,3 +26,5 @@ eco1-trial,final,0.443,0.00,0.096,0,0,2658377,"release 1.1 ECO on the release 1.
 release-1.1,final,0.443,0.00,0.096,0,0,2658377,"clean clone of f592b5b: release 1.0 rebuilt equal to its manifest, ECO DEF equal to eco1-trial; make signoff SIGNOFF PASS (whole run, --record) and signoff run --release SIGNOFF PASS; every own check passed"
 eco2-trial,final,0.373,0.00,0.096,0,0,2658377,"release 1.2 metal-only ECO on the release 1.1 database, in the working build: three spares rewired, 13 nets routed with every other net held (plain incremental routing had rerouted 15); stage timing now extracted from the spliced DEF, which reads the release 1.1 DEF the same; sign-off layout, logic and timing groups passed but equiv (72 multiplier registers undecided)"
 release-1.2,final,0.373,0.00,0.096,0,0,2658377,"clean clone of a301460: releases 1.0 and 1.1 rebuilt equal to their manifests, 1.2 DEF equal to eco2-trial; make signoff SIGNOFF OPEN (29 passed, equiv open as tool:), every own check passed; signoff run --release SIGNOFF FAIL on equiv alone"
+reference-try-1.2,final,0.373,0.00,0.096,0,0,2658377,"working build of the release 1.2 layout: reference built like the release 1.1 synthesis (221 of 225 operators followed) and three trials (choices carried: 225 of 225; release 1.0 choices: 206 of 225; transform kept in place: 80 of 226); signoff --only equiv on each: the same 72 registers of FFT lanes 0 and 1 undecided (647 to 670 s); gatesim on the reference passed; cone check failed on all"
+release-1.2-ref,final,0.373,0.00,0.096,0,0,2658377,"clean clone of 47ec38f: releases 1.0 and 1.1 rebuilt equal to their manifests, 1.2 DEF and database equal to release-1.2, GDS equal by shapes; release 1.1 synthesis re-run equal byte for byte; make signoff SIGNOFF OPEN (29 passed, equiv: the same 72 registers undecided), every own check passed, cone check failed on the reference as on the fresh synthesis; signoff run --release SIGNOFF FAIL on equiv alone (30 passed)"

@@ -44,6 +44,6 @@ pamlico_tx_eco2,period_ns,8.695
 pamlico_tx_eco2,power_mw,81.7353
 pamlico_tx_eco2,setup_slack_ns,0.033714
 pamlico_tx_eco2,signal_wire_above_metal5_um,0
-pamlico_tx_eco2,synth_cells,67116
+pamlico_tx_eco2,synth_cells,67264
 pamlico_tx_eco2,timed_endpoints,54004
 pamlico_tx_eco2,wire_length_um,4.51789e+06

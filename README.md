@@ -20,14 +20,19 @@ by the register file, upper middle.
 and VERSION (0x0005), so that the tester and the driver can tell it from
 releases 1.0 and 1.1, which read 0x15054001 and 0x0001. The new logic is
 three spare cells of release 1.1, rewired; no cell was added, removed,
-resized or moved. The [release history](doc/releases.rst) gives every
+resized or moved. Release 1.2 is **not signed off**: its sign-off, run again
+at commit 47ec38f on the same layout with the equivalence reference built
+like the release 1.1 synthesis, is SIGNOFF OPEN on the equivalence check
+alone (Status, below). The [release history](doc/releases.rst) gives every
 release, what it changed and why, and how to rebuild it.
 
 ## Targets and results
 
-Every figure comes from run release-1.2, the whole sign-off and the own
-checks of `make signoff` on a clean clone of commit a301460
-([runs/release-1.2.rst](runs/release-1.2.rst)). *Sign-off* is the sign-off
+Every figure comes from run release-1.2-ref, the whole sign-off and the own
+checks of `make signoff` on a clean clone of commit 47ec38f, whose release
+1.2 layout is that of commit a301460 (DEF and database equal, GDS equal by
+shapes; [runs/release-1.2.rst](runs/release-1.2.rst)). Every figure but the
+reference's cell count is the same as in run release-1.2 at a301460. *Sign-off* is the sign-off
 command on the release 1.2 layout, *own* the project's checks.
 
 | Target | Required | Release 1.2 | Source |
@@ -44,12 +49,12 @@ command on the release 1.2 layout, *own* the project's checks.
 | Workload power and static drop | 1.6% | 81.74 mW (typical): VDD 0.445%, VSS 0.369% | sign-off |
 | BIST power and static drop | 1.6% (2% at 1.25x) | 99.07 mW simulated: VDD 1.033%, VSS 0.826%; 1.292% and 1.032% at 1.25x | own |
 | Antennas, router, DRC, LVS | none, none, clean, clean | none (no diode added), 0, 0 (818 markers inside the kit's pad cells not counted), clean | sign-off |
-| Equivalence with the resynthesized RTL | pass | **open**: 72 FFT multiplier registers undecided (signoff/pending, tool:); the netlist delta stands in | sign-off, own |
+| Equivalence with the resynthesized RTL | pass | **open**: 72 FFT multiplier registers (lanes 0 and 1) undecided against the 1.2 copy built like the release 1.1 synthesis, whose lanes 0 and 1 are built otherwise than the layout's (signoff/pending); the netlist delta stands in | sign-off, own |
 | RTL against layout, crossings | pass | pass (494 of 26,195 points on random cycles) | sign-off |
 | Skew per domain | 0.6 ns | clk_core 0.258, clk_tck 0.220, clk_sample 0.091, clk_mac 0.086 ns | own |
 | Scan chains, scan, BIST and four-state simulations | 8 chains within 2%; pass | 943 and 944 flops; pass from three random starts each | own |
 | Signal wire above Metal5, die | 5 um; 7,980,500 um2 | 0 um; 7,980,421 um2 | sign-off |
-| Cells | planned about 67,600 | 67,116 after synthesis of the 1.2 copy; 79,932 placed, 864 spares left | sign-off, flow |
+| Cells | planned about 67,600 | 67,264 in the reference (the 1.2 copy built like the release 1.1 synthesis); 79,932 placed, 864 spares left | sign-off, flow |
 | Coverage, mutants | 90%; 85% and 70% | 98.2% and 97.3%; 100% and 95% | sign-off |
 
 ## Status
@@ -60,22 +65,39 @@ signoff` rebuilds both and finds them equal to their hand-off manifests.
 Release 1.2 passes every check of the sign-off command but one, and every
 own check: the IDCODE and VERSION revision, the metal-only frozen check with
 the base layers, timing unchanged in every mode and corner, antennas without
-diodes, DRC and LVS. Releases 1.0 and 1.1 can no longer be confused with
+diodes, DRC and LVS. Its equivalence reference is built like the release
+1.1 synthesis, whose re-run `make signoff` checks equal to it byte for byte.
+Releases 1.0 and 1.1 can no longer be confused with
 1.2, since the 1.2 bench passes on the 1.2 netlists in the sign-off run.
 **RTL freeze** is at commit 76748e1, and `rtl/` is locked; the release 1.1
 and 1.2 changes are patches in `eco/` and `eco/1.2/`.
 
-**Open.** Release 1.2 is SIGNOFF OPEN, not signed off: the sign-off
-command's equivalence check leaves the products of two FFT multipliers (72
-registers) undecided against the resynthesized 1.2 copy, whose synthesis
-mapped those multipliers anew. The row is in
-[signoff/pending](signoff/pending) with the reason 'tool:', and `make
+**Open.** Release 1.2 is SIGNOFF OPEN, not signed off. The sign-off
+command's equivalence check leaves the products of FFT multiplier lanes 0
+and 1 (72 registers) undecided. The first record (a301460) blamed the
+command; that was wrong, since its reference, a fresh synthesis, built those
+lanes otherwise than the layout holds them. The reference is now the 1.2
+copy built like the release 1.1 synthesis (`make choices-1.1`, `make
+reference-1.2`): 221 of its 225 operators follow that run, but the 4 that
+do not are exactly the sums of products of lanes 0 and 1, and the cone
+check shows those lanes built in another form. Three further references
+(`make reference-trials-1.2`) left the same 72 registers undecided. The row
+is in [signoff/pending](signoff/pending) in plain words, and `make
 netlist-delta-1.2` stands in: the 1.2 netlist is the signed-off 1.1 netlist
 but for 11 pins on the 13 ECO nets, and no transform register's cone reaches
-them. The `--release` run (SIGNOFF FAIL, 30 passed) fails on that
-item alone, since a release allows nothing open.
+them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref) fails on that item alone, since a release
+allows nothing open.
 
-Known weaknesses, none of them a failing check:
+Known weaknesses:
+
+- The cone check of the release 1.2 reference (`make cone-check-1.2`)
+  fails, so `make signoff` ends with an error after the own checks. It
+  compares the transform's cones by cell type and connection, and synthesis
+  draws its cells anew after any change of the text, so it fails on every
+  lane of any resynthesis; it did not tell the reference from the fresh
+  synthesis, on which it is seen to fail as it should. Its share of inner
+  functions (17% and 7% in lanes 0 and 1, 67% in lane 2) is printed for
+  information only.
 
 - The memory test's setup slack at the slow corner is +0.034 ns (the
   two-port macros' port B read into the output reader).
@@ -113,14 +135,19 @@ the test cases, the sign-off command's lock, design, bench, coverage and
 mutant checks on the RTL, its lock, design and bench checks on the release
 1.1 and 1.2 patched copies, the start proof, the flow through placement with
 the floorplan check, the equivalence of the placed netlist with the RTL, the
-early sign-off checks, and the tests of the project's own checks (pad table,
-manifest, both start checks, the release table of the test description and
-the netlist delta).
+early sign-off checks, the re-run of the release 1.1 synthesis with its
+identity check, the cone check's failing run on the fresh 1.2 synthesis, and
+the tests of the project's own checks (pad table, manifest, both start
+checks, the release table of the test description, the netlist delta, the
+cone check and the GDS shape comparison).
 
 | Target | What it does |
 |---|---|
 | `make signoff` | from a clean checkout: releases 1.0, 1.1 and 1.2 rebuilt in turn, each base checked against its hand-off manifest, the whole sign-off of release 1.2 and the project's own checks on its layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
-| `make eco-2` | release 1.2 alone: the ECO on the rebuilt release 1.1 database, fill, seal ring, GDS and picture under `build/eco2/` |
+| `make eco-2` | release 1.2 alone: the ECO on the rebuilt release 1.1 database, fill, seal ring, GDS and picture under `build/eco2/`, and its equivalence reference |
+| `make choices-1.1`, `make reference-1.2` | the release 1.1 synthesis run again with its operator choices (stops unless equal byte for byte), and the release 1.2 reference built as they tell |
+| `make cone-check-1.2`, `make reference-trials-1.2` | the reference's transform cones against the release 1.1 synthesis's; three further references, each with that check |
+| `make compare-gds-1.2 GDS_BEFORE=path` | the release 1.2 GDS against an earlier build, by shapes |
 | `make own-checks-1.2` | scan chains, scan flush and pattern, BIST through the TAP, power-up from 12 random starts, four-state, skew, TopMetal2 spacing and BIST drop on the release 1.2 netlist; the power-up failure of release 1.0 with the release 1.1 bench; the release 1.2 bench failing on the release 1.1 netlist; the netlist delta |
 | `make handoff-1.2 RUN=name` | the hand-off views, pad table and manifest of release 1.2 under `build/handoff-1.2/` |
 | `make bench`, `make bench-1.1`, `make bench-1.2` | the top-level testbench through the sign-off command, on the frozen RTL and on the release 1.1 and 1.2 copies |
