@@ -538,8 +538,8 @@ synthesis, and ``make signoff`` ended with an error after the own checks, as
 it is written to. Two things show in the report. After any change of the
 text, synthesis draws its cells anew, so every lane, lane 2 included, has
 other cells, and so has most of the transform's control; strict equality by
-cell type and connection is then out of reach for any resynthesis of a
-changed text. And lanes 0 and 1 differ in form as well: only 17% and 7% of
+cell type and connection was out of reach for each resynthesis of the
+changed text that was tried. And lanes 0 and 1 differ in form as well: only 17% and 7% of
 the functions inside their cones are found in the release 1.1 synthesis,
 against 67% for lane 2. The same measure between the release 1.0
 synthesis, whose lanes the layout holds, and the release 1.1 synthesis,

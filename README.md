@@ -85,16 +85,16 @@ check shows those lanes built in another form. Three further references
 is in [signoff/pending](signoff/pending) in plain words, and `make
 netlist-delta-1.2` stands in: the 1.2 netlist is the signed-off 1.1 netlist
 but for 11 pins on the 13 ECO nets, and no transform register's cone reaches
-them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref) fails on that item alone, since a release
-allows nothing open.
+them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref)
+fails on that item alone, since a release allows nothing open.
 
 Known weaknesses:
 
 - The cone check of the release 1.2 reference (`make cone-check-1.2`)
   fails, so `make signoff` ends with an error after the own checks. It
   compares the transform's cones by cell type and connection, and synthesis
-  draws its cells anew after any change of the text, so it fails on every
-  lane of any resynthesis; it did not tell the reference from the fresh
+  draws its cells anew after any change of the text, so it failed on every
+  lane of each resynthesis tried; it did not tell the reference from the fresh
   synthesis, on which it is seen to fail as it should. Its share of inner
   functions (17% and 7% in lanes 0 and 1, 67% in lane 2) is printed for
   information only.
