@@ -9,8 +9,9 @@ signed off. Release 1.0 is the frozen RTL taken through the whole
 flow. Each later release is an ECO on the database of the release before it,
 so the outline, the pad ring and the pins stay as they were, and every cell
 kept from the release before stays in its place. The RTL and the
-testbench in ``rtl/`` and ``tb/`` stay at release 1.0. An ECO keeps its
-changes to them as patches, which make applies to a copy of the sources.
+testbenches of release 1.0 (commit 76748e1) are kept unchanged in
+``releases/1.0/``, with its design file. An ECO keeps its changes to them as
+patches in ``eco/``, which make applies to a copy of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,26 @@ changes to them as patches, which make applies to a copy of the sources.
      - 0x35054001
      - 0x0005
      - SIGNOFF OPEN (equiv), runs release-1.2 and release-1.2-ref
+
+Rebuilding a release
+--------------------
+
+Every release is rebuilt from the main line. The locked limits are the only
+locked files, and one lock serves every commit, so an older commit is not
+checked out again to rebuild its release: ``make signoff`` on the main line
+rebuilds releases 1.0, 1.1 and 1.2 and signs them off again. Each synthesis
+of a release runs in a build folder of its own whose ``rtl/`` is a copy of
+``releases/1.0/rtl`` (patched for 1.1 and 1.2), so that the file names, the
+include folder and the sustained-set header reach synthesis as they did when
+the release was built. ``make release-rebuild`` runs the rebuild chain alone
+and stops unless the release 1.0 synthesis equals the one built before the
+sources moved, the release 1.0 and 1.1 databases equal their manifests, the
+release 1.1 synthesis run again is equal byte for byte, and the release 1.2
+DEF and database equal runs/handoff-1.2.rst. ``releases/inputs.sha256``
+lists every input that the released rules read with its SHA-256, and
+``make release-inputs`` (in CI) fails when one of them changes or a file
+appears unlisted in ``releases/1.0`` or ``eco/``. Later work writes what
+differs under new names and in its own build folders.
 
 Release 1.0
 -----------

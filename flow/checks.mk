@@ -31,8 +31,8 @@ SCAN_SEEDS ?= 1 2 3
 # the release 1.1 bench the power-up run), and the test description's
 # memory-test rows, from these random starts
 BIST_TESTS ?= host
-BIST_BENCH ?= tb/pamlico_tb.sv
-TEST_DOC_RTL ?= rtl
+BIST_BENCH ?= $(RELEASE_SRC)/tb/pamlico_tb.sv
+TEST_DOC_RTL ?= $(RELEASE_SRC)/rtl
 TEST_DOC_RELEASE ?=
 BIST_SEEDS ?= 1 2 3
 BIST_RUN := $(CHECK_DIR)/bist
@@ -43,8 +43,8 @@ POWERUP_BENCH ?= build/eco1/src/tb/pamlico_tb.sv
 POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 POWERUP_RUN ?= $(CHECK_DIR)/powerup
 
-# four-state: FOURSTATE_RTL lets a test run a changed copy of rtl/
-FOURSTATE_RTL ?= rtl
+# four-state: FOURSTATE_RTL lets a test run a changed copy of the RTL
+FOURSTATE_RTL ?= $(RELEASE_SRC)/rtl
 FOURSTATE_RUN ?= $(CHECK_DIR)/fourstate
 FOURSTATE_SEEDS ?= 1 2 3
 

@@ -4,27 +4,25 @@
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_SRC_INPUTS = $(FLOW_RTL) $(FLOW_INCLUDES) $(sort $(wildcard tb/*.sv tb/unit/*)) $(ECO1_PATCHES)
+ECO1_SRC_INPUTS = $(RELEASE_RTL) $(RELEASE_INCLUDES) $(RELEASE_TB) $(ECO1_PATCHES)
 
 .PHONY: eco1-src
 
-# rtl/ and tb/ stay as released; the patches go to a copy
+# the release 1.0 sources stay as released; the patches go to a copy
 eco1-src: $(ECO1_SRC)/applied
 
 $(ECO1_DIR)/src.sha256: flow-force
 	$(call content_stamp,$(ECO1_SRC_INPUTS))
 
 $(ECO1_SRC)/applied: $(ECO1_DIR)/src.sha256
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -a rtl tb $(ECO1_SRC)/
+	$(call source_folder,$(ECO1_SRC),$(RELEASE_SRC)/rtl $(RELEASE_SRC)/tb)
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	touch $@
 
 # synthesis of the patched RTL, and the patch from the two netlists
-ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(FLOW_RTL))
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RELEASE_RTL_NAMES))
 ECO1_SYNTH := $(ECO1_DIR)/synth/pamlico_tx.v
 ECO1_PATCH := $(ECO1_DIR)/patch.tcl
 ECO1_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -33,7 +31,7 @@ ECO1_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 KIT_LIBS := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 
 $(ECO1_DIR)/synth/inputs.sha256: $(ECO1_SRC)/applied flow-force
-	$(call content_stamp,$(ECO1_RTL) $(FLOW_INCLUDES) $(FLOW_SDC) tools/synth.tcl)
+	$(call content_stamp,$(ECO1_RTL) $(ECO1_SRC)/rtl/sustained_set.svh $(FLOW_SDC) tools/synth.tcl)
 
 $(ECO1_PATCH): $(SYNTH_NETLIST) $(ECO1_SYNTH) scripts/eco_patch.py
 	python3 scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO1_SYNTH) --liberty $(ECO1_LIBERTY) --tcl $@

@@ -15,9 +15,7 @@ $(ECO2_DIR)/src.sha256: $(ECO1_SRC)/applied flow-force
 	$(call content_stamp,$(ECO1_SRC_INPUTS) $(ECO2_PATCHES))
 
 $(ECO2_SRC)/applied: $(ECO2_DIR)/src.sha256
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -a $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO2_SRC)/
+	$(call source_folder,$(ECO2_SRC),$(ECO1_SRC)/rtl $(ECO1_SRC)/tb)
 	for patch in $(ECO2_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; \
 	done
@@ -25,11 +23,11 @@ $(ECO2_SRC)/applied: $(ECO2_DIR)/src.sha256
 
 # The patched copy synthesized afresh, as release 1.2 was first signed with;
 # it is not laid out, and serves the failing run of the cone check.
-ECO2_RTL = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(FLOW_RTL))
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RELEASE_RTL_NAMES))
 ECO2_SYNTH := $(ECO2_DIR)/synth/pamlico_tx.v
 
 $(ECO2_DIR)/synth/inputs.sha256: $(ECO2_SRC)/applied flow-force
-	$(call content_stamp,$(ECO2_RTL) $(FLOW_INCLUDES) $(FLOW_SDC) tools/synth.tcl)
+	$(call content_stamp,$(ECO2_RTL) $(ECO2_SRC)/rtl/sustained_set.svh $(FLOW_SDC) tools/synth.tcl)
 
 # The reference of release 1.2's equivalence is built like the synthesis
 # whose cones the layout holds. The release 1.1 synthesis is run again with
@@ -48,7 +46,7 @@ choices-1.1: $(ECO2_CHOICES_DIR)/identical.ok
 reference-1.2: $(ECO2_REF)
 
 $(ECO2_CHOICES_DIR)/inputs.sha256: $(ECO1_SRC)/applied flow-force
-	$(call content_stamp,$(ECO1_RTL) $(FLOW_INCLUDES) $(FLOW_SDC) tools/synth.tcl tools/synth_like.tcl)
+	$(call content_stamp,$(ECO1_RTL) $(ECO1_SRC)/rtl/sustained_set.svh $(FLOW_SDC) tools/synth.tcl tools/synth_like.tcl)
 
 $(ECO2_CHOICES_DIR)/identical.ok: $(ECO2_CHOICES) $(ECO1_SYNTH)
 	@cmp $(ECO2_CHOICES_DIR)/pamlico_tx.v $(ECO1_SYNTH) \
@@ -57,7 +55,7 @@ $(ECO2_CHOICES_DIR)/identical.ok: $(ECO2_CHOICES) $(ECO1_SYNTH)
 	@echo "choices-1.1 PASS: the re-run equals the release 1.1 synthesis byte for byte"
 
 $(ECO2_REF_DIR)/inputs.sha256: $(ECO2_SRC)/applied $(ECO2_CHOICES_DIR)/identical.ok flow-force
-	$(call content_stamp,$(ECO2_RTL) $(FLOW_INCLUDES) $(FLOW_SDC) tools/synth.tcl tools/synth_like.tcl \
+	$(call content_stamp,$(ECO2_RTL) $(ECO2_SRC)/rtl/sustained_set.svh $(FLOW_SDC) tools/synth.tcl tools/synth_like.tcl \
 	  $(ECO2_CHOICES))
 
 # The reference's cones against the release 1.1 synthesis's, by cell type and

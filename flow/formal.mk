@@ -46,7 +46,7 @@ TAP_START_FILES := tests/formal/tap_start.sby tests/formal/tap_start_cells.sv \
 tap-start-stage:
 	@mkdir -p $(TAP_START_DIR)/released
 	cp $(TAP_START_FILES) $(TAP_START_DIR)/
-	cp $(addprefix rtl/,$(TAP_START_RTL)) $(TAP_START_DIR)/released/
+	cp $(addprefix $(RELEASE_SRC)/rtl/,$(TAP_START_RTL)) $(TAP_START_DIR)/released/
 
 # the patched copy: the properties by PDR, and a legitimate start as a cover
 prove-tap-start: tap-start-stage eco1-src

@@ -1,5 +1,5 @@
 include = ["signoff/pamlico_tx.limits.toml", "signoff/crossings.toml", "signoff/pamlico_tx.common.toml"]
-design = "design.json"
+design = "releases/1.0/design.json"
 
 [files]
 synth = "build/synth/pamlico_tx.v"

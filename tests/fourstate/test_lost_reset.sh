@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# The four-state check must fail on RTL where the spi_miso flop has no reset
+# The four-state check must fail on release 1.0 RTL where the spi_miso flop has no reset
 set -euo pipefail
 cd "$(dirname "$0")/.."/..
 
 copy=build/testsim/lost_reset
 rm -rf "$copy"
 mkdir -p "$copy"
-cp -r rtl "$copy/rtl"
+cp -r releases/1.0/rtl "$copy/rtl"
 
 # The flop keeps its clocked clear outside reads, so only the reset pulse
 # before the first clock edge can show it unknown.

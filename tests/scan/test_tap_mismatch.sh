@@ -11,7 +11,7 @@ work=${3:-build/testsim/tap_mismatch}
 rm -rf "$work"
 mkdir -p "$work"
 
-# case name, file under rtl/, sed expression, line the run must print
+# case name, file under the release 1.0 rtl/, sed expression, line the run must print
 cases=(
   "idcode|jtag_tap.sv|s/32'h15054001/32'h15054003/|^FAIL: after reset the data register"
   "status_order|mbist.sv|s/tp_fail\[7:1\], sp_fail, tp_fail\[0\]/tp_fail[7:1], tp_fail[0], sp_fail/|^FAIL: status bit 0 is the fail flag of u_ci_ram0"
@@ -25,9 +25,9 @@ for entry in "${cases[@]}"; do
   IFS='|' read -r name file expression expected <<< "$entry"
   copy=$work/$name
   mkdir -p "$copy"
-  cp -r rtl "$copy/rtl"
+  cp -r releases/1.0/rtl "$copy/rtl"
   sed -i "$expression" "$copy/rtl/$file"
-  if cmp -s "rtl/$file" "$copy/rtl/$file"; then
+  if cmp -s "releases/1.0/rtl/$file" "$copy/rtl/$file"; then
     echo "$name: the change did not apply to $file"
     failed=$((failed + 1))
     continue

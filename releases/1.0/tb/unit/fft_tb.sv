@@ -1,0 +1,465 @@
+// Unit testbench of fft
+`timescale 1ns/1ps
+
+module fft_tb #(
+  parameter int FFT_MULTIPLIERS = 3
+);
+
+  localparam int CARRIERS = 1155;
+  localparam int WORDS = 1536;
+  localparam int MAX_SYMBOLS = 16;
+
+  logic clk = 1'b0;
+
+  always #4.3475 clk = ~clk;
+
+  // DUT
+  logic         rst_n = 1'b1;
+  logic         clear = 1'b0;
+  logic         load_valid = 1'b0;
+  logic         load_ready;
+  logic [10:0]  load_bin0 = '0;
+  logic [31:0]  load_data0 = '0;
+  logic [10:0]  load_bin1 = '0;
+  logic [31:0]  load_data1 = '0;
+  logic         load_use1 = 1'b0;
+  logic         load_last = 1'b0;
+  logic [1:0]   load_gi = '0;
+  logic         load_burst_first = 1'b0;
+  logic         load_burst_last = 1'b0;
+  logic         load_first_write;
+  logic         sym_avail;
+  logic [1:0]   sym_gi;
+  logic         sym_burst_first;
+  logic         sym_burst_last;
+  logic         copy_req = 1'b0;
+  logic [9:0]   copy_index = '0;
+  logic         copy_gnt;
+  logic [31:0]  copy_rdata0;
+  logic [31:0]  copy_rdata1;
+  logic         copy_rvalid;
+  logic         stash_req = 1'b0;
+  logic         stash_write = 1'b0;
+  logic [8:0]   stash_addr = '0;
+  logic [31:0]  stash_wdata = '0;
+  logic         stash_gnt;
+  logic [31:0]  stash_rdata;
+  logic         stash_rvalid;
+  logic         sym_release = 1'b0;
+  logic [3:0]   bank_a_enable;
+  logic [35:0]  bank_a_addr;
+  logic [127:0] bank_a_rdata;
+  logic [3:0]   bank_b_enable;
+  logic [35:0]  bank_b_addr;
+  logic [127:0] bank_b_wdata;
+
+  fft #(
+    .FFT_MULTIPLIERS (FFT_MULTIPLIERS)
+  ) u_dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (clear),
+    .load_valid       (load_valid),
+    .load_ready       (load_ready),
+    .load_bin0        (load_bin0),
+    .load_data0       (load_data0),
+    .load_bin1        (load_bin1),
+    .load_data1       (load_data1),
+    .load_use1        (load_use1),
+    .load_last        (load_last),
+    .load_gi          (load_gi),
+    .load_burst_first (load_burst_first),
+    .load_burst_last  (load_burst_last),
+    .load_first_write (load_first_write),
+    .sym_avail        (sym_avail),
+    .sym_gi           (sym_gi),
+    .sym_burst_first  (sym_burst_first),
+    .sym_burst_last   (sym_burst_last),
+    .copy_req         (copy_req),
+    .copy_index       (copy_index),
+    .copy_gnt         (copy_gnt),
+    .copy_rdata0      (copy_rdata0),
+    .copy_rdata1      (copy_rdata1),
+    .copy_rvalid      (copy_rvalid),
+    .stash_req        (stash_req),
+    .stash_write      (stash_write),
+    .stash_addr       (stash_addr),
+    .stash_wdata      (stash_wdata),
+    .stash_gnt        (stash_gnt),
+    .stash_rdata      (stash_rdata),
+    .stash_rvalid     (stash_rvalid),
+    .sym_release      (sym_release),
+    .bank_a_enable    (bank_a_enable),
+    .bank_a_addr      (bank_a_addr),
+    .bank_a_rdata     (bank_a_rdata),
+    .bank_b_enable    (bank_b_enable),
+    .bank_b_addr      (bank_b_addr),
+    .bank_b_wdata     (bank_b_wdata)
+  );
+
+  // banks as in the core: port A reads, port B writes
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic [31:0] unused_b_rdata;
+
+    sram_2p_512x32 u_fft_ram (
+      .test_mode     (1'b0),
+      .a_clk         (clk),
+      .a_enable      (bank_a_enable[b]),
+      .a_write       (1'b0),
+      .a_addr        (bank_a_addr[9 * b +: 9]),
+      .a_wdata       (32'd0),
+      .a_rdata       (bank_a_rdata[32 * b +: 32]),
+      .b_clk         (clk),
+      .b_enable      (bank_b_enable[b]),
+      .b_write       (1'b1),
+      .b_addr        (bank_b_addr[9 * b +: 9]),
+      .b_wdata       (bank_b_wdata[32 * b +: 32]),
+      .b_rdata       (unused_b_rdata),
+      .bist_enable   (1'b0),
+      .bist_a_enable (1'b0),
+      .bist_a_write  (1'b0),
+      .bist_a_addr   (9'd0),
+      .bist_a_wdata  (32'd0),
+      .bist_b_enable (1'b0),
+      .bist_b_write  (1'b0),
+      .bist_b_addr   (9'd0),
+      .bist_b_wdata  (32'd0)
+    );
+
+    // a read and a write of one word in the same cycle return undefined data
+    always @(posedge clk) begin
+      if (rst_n && bank_a_enable[b] && bank_b_enable[b] && bank_a_addr[9 * b +: 9] == bank_b_addr[9 * b +: 9]) begin
+        $error("bank %0d: read and write of address %0d in one cycle", b, bank_a_addr[9 * b +: 9]);
+      end
+    end
+  end
+
+  // vectors
+  logic [31:0] carriers [MAX_SYMBOLS * CARRIERS];
+  logic [31:0] expected [MAX_SYMBOLS * WORDS];
+  string       vectors;
+  int          symbols;
+  int          errors = 0;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "build/fft/vectors";
+    end
+    if (!$value$plusargs("symbols=%d", symbols)) begin
+      symbols = 6;
+    end
+    $readmemh({vectors, "/fft_in.hex"}, carriers, 0, symbols * CARRIERS - 1);
+    $readmemh({vectors, "/fft_out.hex"}, expected, 0, symbols * WORDS - 1);
+  end
+
+  // bank map properties, over every position and every pass
+  function automatic int bank(int a);
+    return ((a / 512) + (a / 64) % 8 + (a / 8) % 8 + a % 8) % 4;
+  endfunction
+
+  function automatic bit banks_differ(int a0, int a1, int a2 = -1, int a3 = -1);
+    int list [4];
+    list = '{a0, a1, a2, a3};
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (list[i] >= 0 && list[j] >= 0 && bank(list[i]) == bank(list[j])) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic check_bank_map();
+    bit seen [4][384];
+    int failures;
+    failures = 0;
+    foreach (seen[b, w]) begin
+      seen[b][w] = 1'b0;
+    end
+    // one word per bank address
+    for (int a = 0; a < WORDS; a++) begin
+      if (seen[bank(a)][a / 4]) begin
+        failures++;
+      end
+      seen[bank(a)][a / 4] = 1'b1;
+    end
+    // copy and mapper pairs
+    for (int i = 0; i < WORDS / 2; i++) begin
+      failures += !banks_differ(2 * i, 2 * i + 1);
+    end
+
+    // pre-processing groups, groups 256 and 257 with their odd bins swapped
+    failures += !banks_differ(0, 1);
+    failures += !banks_differ(1535, 768);
+    for (int k = 2; k < 768; k += 2) begin
+      int odd;
+      odd = k == 512 ? 515 : k == 514 ? 513 : k + 1;
+      failures += !banks_differ(k, odd);
+      failures += !banks_differ(1536 - k, 1536 - odd);
+    end
+
+    // radix-3 butterflies, and the two read halves of every radix-8 butterfly
+    for (int m = 0; m < 512; m++) begin
+      failures += !banks_differ(m, m + 512, m + 1024);
+    end
+    for (int base = 0; base < WORDS; base++) begin
+      if ((base / 64) % 8 == 0) begin
+        failures += !banks_differ(base, base + 64, base + 128, base + 192);
+        failures += !banks_differ(base + 256, base + 320, base + 384, base + 448);
+      end
+      if ((base / 8) % 8 == 0) begin
+        failures += !banks_differ(base, base + 8, base + 16, base + 24);
+        failures += !banks_differ(base + 32, base + 40, base + 48, base + 56);
+      end
+      if (base % 8 == 0) begin
+        failures += !banks_differ(base, base + 1, base + 2, base + 3);
+        failures += !banks_differ(base + 4, base + 5, base + 6, base + 7);
+      end
+    end
+    if (failures != 0) begin
+      $error("bank map: %0d failures", failures);
+      errors += failures;
+    end else begin
+      $display("bank map: every slot of every pass, pair and copy reaches distinct banks");
+    end
+  endtask
+
+  // Drivers change their outputs at the falling edge and look at the answer a little
+  // later, so nothing they drive moves at the rising edge where the banks sample.
+
+  // mapper: two carriers a cycle, one symbol after the other
+  int gaps = 1;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    for (int s = 0; s < symbols; s++) begin
+      for (int j = 0; j < (CARRIERS + 1) / 2; j++) begin
+        @(negedge clk);
+        while (gaps != 0 && $urandom % 8 == 0) begin
+          load_valid <= 1'b0;
+          @(negedge clk);
+        end
+        load_valid <= 1'b1;
+        load_bin0 <= 11'(74 + 2 * j);
+        load_bin1 <= 11'(75 + 2 * j);
+        load_data0 <= carriers[s * CARRIERS + 2 * j];
+        load_use1 <= 2 * j + 1 < CARRIERS;
+        load_data1 <= 2 * j + 1 < CARRIERS ? carriers[s * CARRIERS + 2 * j + 1] : 32'd0;
+        load_last <= 2 * j + 2 >= CARRIERS;
+        load_gi <= 2'(s % 3);
+        load_burst_first <= s == 0;
+        load_burst_last <= s == symbols - 1;
+        #1;
+        while (!load_ready) begin
+          @(negedge clk);
+          #1;
+        end
+        @(posedge clk);
+      end
+      @(negedge clk);
+      load_valid <= 1'b0;
+    end
+  end
+
+  // out_copy: reads the symbol in increasing position, then releases it
+  int copied = 0;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    for (int s = 0; s < symbols; s++) begin
+      @(negedge clk);
+      while (!sym_avail) begin
+        @(negedge clk);
+      end
+      if (sym_gi !== 2'(s % 3) || sym_burst_first !== (s == 0) || sym_burst_last !== (s == symbols - 1)) begin
+        $error("symbol %0d: descriptor %0d %0d %0d", s, sym_gi, sym_burst_first, sym_burst_last);
+        errors++;
+      end
+      for (int i = 0; i < WORDS / 2; i++) begin
+        while (gaps != 0 && $urandom % 4 == 0) begin
+          copy_req <= 1'b0;
+          @(negedge clk);
+        end
+        copy_req <= 1'b1;
+        copy_index <= 10'(i);
+        #1;
+        while (!copy_gnt) begin
+          @(negedge clk);
+          #1;
+        end
+        @(negedge clk);
+      end
+      copy_req <= 1'b0;
+      @(negedge clk);
+      @(negedge clk);
+      sym_release <= 1'b1;
+      @(negedge clk);
+      sym_release <= 1'b0;
+      copied++;
+    end
+  end
+
+  // copy data check, two cycles after each grant
+  int copy_symbol = 0;
+  int copy_words = 0;
+  logic [9:0] copy_index_d1;
+  logic [9:0] copy_index_d2;
+
+  always @(posedge clk) begin
+    copy_index_d1 <= copy_index;
+    copy_index_d2 <= copy_index_d1;
+    if (copy_rvalid) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [31:0] got;
+        logic [31:0] want;
+        got = h == 0 ? copy_rdata0 : copy_rdata1;
+        want = expected[copy_symbol * WORDS + 2 * copy_index_d2 + h];
+        if (got !== want) begin
+          if (errors < 20) begin
+            $error("symbol %0d position %0d: got %08x, expected %08x", copy_symbol, 2 * copy_index_d2 + h, got, want);
+          end
+          errors++;
+        end
+      end
+      copy_words += 2;
+      if (copy_words == WORDS) begin
+        copy_words = 0;
+        copy_symbol++;
+      end
+    end
+  end
+
+  // stash traffic throughout: random reads and writes of the spare area
+  logic [31:0] stash_shadow [512];
+  bit          stash_known [512];
+  int          stash_reads = 0;
+  int          stash_writes = 0;
+  int          stash_checked = 0;
+  int          stash_busy = 0;
+  logic [31:0] stash_expected [$];
+  bit          stash_running = 1'b1;
+  int          stash_traffic = 1;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    void'($value$plusargs("stash=%d", stash_traffic));
+    @(negedge clk);
+    while (stash_running) begin
+      if (stash_traffic != 0 && $urandom % 3 == 0) begin
+        logic [8:0]  address;
+        logic        write;
+        logic [31:0] data;
+        address = 9'($urandom);
+        write = $urandom % 2 == 0 || !stash_known[address];
+        data = $urandom;
+        stash_req <= 1'b1;
+        stash_write <= write;
+        stash_addr <= address;
+        stash_wdata <= data;
+        #1;
+        while (!stash_gnt) begin
+          stash_busy++;
+          @(negedge clk);
+          #1;
+        end
+        @(negedge clk);
+        if (write) begin
+          stash_shadow[address] = data;
+          stash_known[address] = 1'b1;
+          stash_writes++;
+        end else begin
+          stash_expected.push_back(stash_shadow[address]);
+          stash_reads++;
+        end
+      end else begin
+        stash_req <= 1'b0;
+        @(negedge clk);
+      end
+    end
+    stash_req <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (stash_rvalid) begin
+      logic [31:0] want;
+      want = stash_expected.pop_front();
+      if (stash_rdata !== want) begin
+        $error("stash: got %08x, expected %08x", stash_rdata, want);
+        errors++;
+      end
+      stash_checked++;
+    end
+  end
+
+  // phase timing in core cycles
+  int         cycle = 0;
+  int         load_start [MAX_SYMBOLS];
+  int         avail_start [MAX_SYMBOLS];
+  int         loaded = 0;
+  int         transformed = 0;
+  int         finished = 0;
+  int         phase_start;
+  logic [2:0] pass_seen;
+  logic       transforming_seen = 1'b0;
+  string      pass_name [5] = '{"pre-processing", "radix 3", "radix 8 first", "radix 8 second", "radix 8 last"};
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (load_first_write) begin
+      load_start[loaded] = cycle;
+    end
+    if (load_valid && load_ready && load_last) begin
+      $display("symbol %0d load: %0d cycles, first to last bank write", loaded, cycle + 1 - load_start[loaded] + 1);
+      loaded++;
+    end
+    if (u_dut.transforming && !transforming_seen) begin
+      phase_start = cycle;
+      pass_seen = u_dut.pass;
+    end else if (u_dut.transforming && u_dut.pass != pass_seen) begin
+      $display("symbol %0d %s: %0d cycles", transformed, pass_name[pass_seen], cycle - phase_start);
+      phase_start = cycle;
+      pass_seen = u_dut.pass;
+    end else if (!u_dut.transforming && transforming_seen) begin
+      $display("symbol %0d %s: %0d cycles", transformed, pass_name[pass_seen], cycle - phase_start);
+      avail_start[transformed] = cycle;
+      transformed++;
+    end
+    if (copy_req && copy_gnt && copy_index == 10'd767) begin
+      $display("symbol %0d copy: %0d cycles, sym_avail to the last read", finished, cycle - avail_start[finished] + 1);
+      $display("symbol %0d symbol_cycles: %0d", finished, cycle - load_start[finished] + 1);
+      finished++;
+    end
+    transforming_seen <= u_dut.transforming;
+  end
+
+  initial begin
+    void'($value$plusargs("gaps=%d", gaps));
+    check_bank_map();
+    #1;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    wait (copied == symbols);
+    stash_running = 1'b0;
+    repeat (10) @(posedge clk);
+    $display("stash: %0d writes, %0d reads, %0d reads checked, %0d cycles waiting", stash_writes, stash_reads,
+             stash_checked, stash_busy);
+    if (errors == 0 && copy_symbol == symbols && stash_checked == stash_reads) begin
+      $display("PASS: %0d symbols, FFT_MULTIPLIERS %0d, every word bit-exact", symbols, FFT_MULTIPLIERS);
+    end else begin
+      $error("FAIL: %0d errors, %0d symbols checked", errors, copy_symbol);
+    end
+    $finish;
+  end
+
+  initial begin
+    #10ms;
+    $error("timeout");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,8 @@
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+rtl/sram_1p_512x64.sv
+rtl/mapper_point.sv
+rtl/mapper_count.sv
+rtl/mapper.sv
+tb/unit/mapper_tb.sv

@@ -1,0 +1,544 @@
+// Unit testbench of out_copy, out_reader and the output buffer
+module tb;
+
+  localparam int WORDS = 1536;
+  localparam int MAX_SYMBOLS = 64;
+  localparam int MAX_EVENTS = 32;
+
+  // scenario, written by the checker script
+  logic [31:0] descriptor [MAX_SYMBOLS];
+  logic [31:0] symbol_data [MAX_SYMBOLS * WORDS];
+  logic [63:0] events [MAX_EVENTS];
+  int          symbol_total;
+  int          event_total;
+  int          log_file;
+  int          dac_file;
+  int          write_file;
+  int          seed;
+  int          stall_percent;
+  real         core_period;
+  real         sample_period;
+  real         sample_phase;
+  longint      run_cycles;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic clk_sample = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_sample_n;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 5;
+    if (!$value$plusargs("sample_period=%f", sample_period)) sample_period = 13.333;
+    if (!$value$plusargs("sample_phase=%f", sample_phase)) sample_phase = 0.0;
+    if (!$value$plusargs("cycles=%d", run_cycles)) run_cycles = 200000;
+    core_period = 8.695;
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #1;
+    forever begin
+      #(core_period / 2.0) clk = !clk;
+    end
+  end
+
+  initial begin
+    #1;
+    #(sample_phase);
+    forever begin
+      #(sample_period / 2.0) clk_sample = !clk_sample;
+    end
+  end
+
+  reset_sync u_sample_reset (
+    .clk       (clk_sample),
+    .rst_n_in  (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (rst_sample_n)
+  );
+
+  // device under test
+  logic        clear;
+  logic        out_reset;
+  logic        restart_busy;
+  logic        sym_avail;
+  logic [1:0]  sym_gi;
+  logic        sym_burst_first;
+  logic        sym_burst_last;
+  logic        copy_req;
+  logic [9:0]  copy_index;
+  logic        copy_gnt;
+  logic [31:0] copy_rdata0;
+  logic [31:0] copy_rdata1;
+  logic        copy_rvalid;
+  logic        stash_req;
+  logic        stash_write;
+  logic [8:0]  stash_addr;
+  logic [31:0] stash_wdata;
+  logic        stash_gnt;
+  logic [31:0] stash_rdata;
+  logic        stash_rvalid;
+  logic        sym_release;
+  logic        copy_last_read;
+  logic [2:0]  ob_a_enable;
+  logic [2:0]  ob_a_write;
+  logic [26:0] ob_a_addr;
+  logic [95:0] ob_a_wdata;
+  logic [95:0] ob_a_rdata;
+  logic [2:0]  ob_b_enable;
+  logic [26:0] ob_b_addr;
+  logic [95:0] ob_b_rdata;
+  logic [12:0] reader_count_gray;
+  logic        sym_ack_toggle;
+  logic [12:0] sym_start_count;
+  logic        reset_ack;
+  logic        underrun_toggle;
+  logic        sent_toggle;
+  logic        sym_req_toggle;
+  logic [3:0]  sym_desc;
+  logic        reset_req;
+  logic        dac_underrun;
+  logic        symbol_sent;
+  logic [11:0] dac_data;
+  logic        dac_txen;
+
+  out_copy u_copy (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .clear             (clear),
+    .out_reset         (out_reset),
+    .restart_busy      (restart_busy),
+    .sym_avail         (sym_avail),
+    .sym_gi            (sym_gi),
+    .sym_burst_first   (sym_burst_first),
+    .sym_burst_last    (sym_burst_last),
+    .copy_req          (copy_req),
+    .copy_index        (copy_index),
+    .copy_gnt          (copy_gnt),
+    .copy_rdata0       (copy_rdata0),
+    .copy_rdata1       (copy_rdata1),
+    .copy_rvalid       (copy_rvalid),
+    .stash_req         (stash_req),
+    .stash_write       (stash_write),
+    .stash_addr        (stash_addr),
+    .stash_wdata       (stash_wdata),
+    .stash_gnt         (stash_gnt),
+    .stash_rdata       (stash_rdata),
+    .stash_rvalid      (stash_rvalid),
+    .sym_release       (sym_release),
+    .copy_last_read    (copy_last_read),
+    .ob_a_enable       (ob_a_enable),
+    .ob_a_write        (ob_a_write),
+    .ob_a_addr         (ob_a_addr),
+    .ob_a_wdata        (ob_a_wdata),
+    .reader_count_gray (reader_count_gray),
+    .sym_ack_toggle    (sym_ack_toggle),
+    .sym_start_count   (sym_start_count),
+    .reset_ack         (reset_ack),
+    .underrun_toggle   (underrun_toggle),
+    .sent_toggle       (sent_toggle),
+    .sym_req_toggle    (sym_req_toggle),
+    .sym_desc          (sym_desc),
+    .reset_req         (reset_req),
+    .dac_underrun      (dac_underrun),
+    .symbol_sent       (symbol_sent)
+  );
+
+  out_reader u_reader (
+    .clk_sample        (clk_sample),
+    .rst_n             (rst_sample_n),
+    .ob_b_enable       (ob_b_enable),
+    .ob_b_addr         (ob_b_addr),
+    .ob_b_rdata        (ob_b_rdata),
+    .dac_data          (dac_data),
+    .dac_txen          (dac_txen),
+    .reader_count_gray (reader_count_gray),
+    .sym_ack_toggle    (sym_ack_toggle),
+    .sym_start_count   (sym_start_count),
+    .reset_ack         (reset_ack),
+    .underrun_toggle   (underrun_toggle),
+    .sent_toggle       (sent_toggle),
+    .sym_req_toggle    (sym_req_toggle),
+    .sym_desc          (sym_desc),
+    .reset_req         (reset_req),
+    .reset_is_datapath (clear)
+  );
+
+  for (genvar m = 0; m < 3; m++) begin : g_ob
+    sram_2p_512x32 u_ob_ram (
+      .test_mode     (1'b0),
+      .a_clk         (clk),
+      .a_enable      (ob_a_enable[m]),
+      .a_write       (ob_a_write[m]),
+      .a_addr        (ob_a_addr[9*m +: 9]),
+      .a_wdata       (ob_a_wdata[32*m +: 32]),
+      .a_rdata       (ob_a_rdata[32*m +: 32]),
+      .b_clk         (clk_sample),
+      .b_enable      (ob_b_enable[m]),
+      .b_write       (1'b0),
+      .b_addr        (ob_b_addr[9*m +: 9]),
+      .b_wdata       (32'd0),
+      .b_rdata       (ob_b_rdata[32*m +: 32]),
+      .bist_enable   (1'b0),
+      .bist_a_enable (1'b0),
+      .bist_a_write  (1'b0),
+      .bist_a_addr   (9'd0),
+      .bist_a_wdata  (32'd0),
+      .bist_b_enable (1'b0),
+      .bist_b_write  (1'b0),
+      .bist_b_addr   (9'd0),
+      .bist_b_wdata  (32'd0)
+    );
+  end
+
+  // fft stand-in: serves the symbols of the scenario in order
+  longint      cycle;
+  int          current;
+  int          ready_cycle;
+  logic        holding;
+  int          expected_index;
+  logic [0:0]  copy_valid_pipe;
+  logic [9:0]  copy_index_pipe [1];
+  logic [0:0]  stash_valid_pipe;
+  logic [8:0]  stash_addr_pipe [1];
+  logic [31:0] spare [512];
+  int          copied_symbol;
+  int          errors;
+
+  function automatic int word_at(input int position);
+    int q1;
+    int q2;
+    int q3;
+    int q4;
+    q1 = position / 512;
+    q2 = (position / 64) % 8;
+    q3 = (position / 8) % 8;
+    q4 = position % 8;
+    return q1 + 3 * q2 + 24 * q3 + 192 * q4;
+  endfunction
+
+  function automatic int bank_of(input int position);
+    return ((position / 512) + (position / 64) % 8 + (position / 8) % 8 + position % 8) % 4;
+  endfunction
+
+  assign sym_avail       = holding && cycle >= longint'(ready_cycle);
+  assign sym_gi          = descriptor[current][1:0];
+  assign sym_burst_first = descriptor[current][2];
+  assign sym_burst_last  = descriptor[current][3];
+
+  // grants: random stalls, and a stash read never shares a bank with the copy pair
+  logic copy_stall;
+  logic stash_stall;
+  logic stash_conflict;
+
+  always @(negedge clk) begin
+    copy_stall  <= ($urandom % 100) < stall_percent;
+    stash_stall <= ($urandom % 100) < 2 * stall_percent;
+  end
+
+  assign stash_conflict = copy_req && !copy_stall && !stash_write
+                          && (bank_of(2 * copy_index) == 32'(stash_addr) % 4
+                              || bank_of(2 * copy_index + 1) == 32'(stash_addr) % 4);
+  assign copy_gnt  = copy_req && !copy_stall && sym_avail;
+  assign stash_gnt = stash_req && !stash_stall && !stash_conflict;
+
+  initial begin
+    $readmemh("desc.hex", descriptor);
+    $readmemh("data.hex", symbol_data);
+    $readmemh("events.hex", events);
+    symbol_total = int'(descriptor[MAX_SYMBOLS - 1]);
+    event_total  = int'(events[MAX_EVENTS - 1]);
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    // read pipes, data two cycles after the grant
+    copy_valid_pipe[0] <= copy_gnt;
+    copy_index_pipe[0] <= copy_index;
+    copy_rvalid        <= copy_valid_pipe[0];
+    copy_rdata0        <= symbol_data[copied_symbol * WORDS + word_at(2 * int'(copy_index_pipe[0]))];
+    copy_rdata1        <= symbol_data[copied_symbol * WORDS + word_at(2 * int'(copy_index_pipe[0]) + 1)];
+
+    stash_valid_pipe[0] <= stash_gnt && !stash_write;
+    stash_addr_pipe[0]  <= stash_addr;
+    stash_rvalid        <= stash_valid_pipe[0];
+    stash_rdata         <= spare[stash_addr_pipe[0]];
+    if (stash_gnt && stash_write) begin
+      spare[stash_addr] <= stash_wdata;
+    end
+
+    if (copy_gnt) begin
+      if (int'(copy_index) != expected_index) begin
+        $error("copy_index %0d, expected %0d", copy_index, expected_index);
+        errors <= errors + 1;
+      end
+      expected_index <= expected_index + 1;
+      copied_symbol  <= current;
+    end
+
+    if (clear) begin
+      // the datapath reset loses the symbol in the banks
+      if (holding) begin
+        $fdisplay(log_file, "drop %0d", current);
+        current <= current + 1;
+      end
+      holding        <= 1'b0;
+      expected_index <= 0;
+    end else if (sym_release) begin
+      if (!holding) begin
+        $error("sym_release without a symbol");
+        errors <= errors + 1;
+      end
+      if (expected_index != 768) begin
+        $fdisplay(log_file, "drop %0d", current);
+      end
+      holding        <= 1'b0;
+      current        <= current + 1;
+      expected_index <= 0;
+    end else if (!holding && current < symbol_total) begin
+      holding     <= 1'b1;
+      ready_cycle <= int'(cycle) + 2800 + int'(descriptor[current][31:8]);
+    end
+  end
+
+  initial begin
+    cycle           = 0;
+    current         = 0;
+    holding         = 1'b0;
+    ready_cycle     = 0;
+    expected_index  = 0;
+    copy_valid_pipe = 1'b0;
+    stash_valid_pipe = 1'b0;
+    copy_rvalid     = 1'b0;
+    stash_rvalid    = 1'b0;
+    copied_symbol   = 0;
+    errors          = 0;
+  end
+
+  // resets from the event list: kind 1 output, 2 datapath, 3 both; kind 4 to 6 the same,
+  // started at the given copy read of the next copy after the start cycle
+
+  initial begin
+    log_file  = $fopen("events.log", "w");
+    dac_file  = $fopen("dac.log", "w");
+    write_file = $fopen("writes.log", "w");
+    clear     = 1'b1;
+    out_reset = 1'b1;
+    rst_n     = 1'b0;
+    #200;
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+    clear     <= 1'b0;
+    out_reset <= 1'b0;
+    for (int e = 0; e < event_total; e++) begin
+      int kind;
+      int start;
+      int length;
+      kind   = int'(events[e][63:60]);
+      length = int'(events[e][59:32]);
+      start  = int'(events[e][31:0]);
+      while (cycle < longint'(start)) @(posedge clk);
+      if (kind >= 4) begin
+        kind = kind - 3;
+        while (!(copy_gnt && int'(copy_index) == length % 768)) @(posedge clk);
+        length = 1 + length / 768;
+      end
+      $fdisplay(log_file, "reset %0d %0d %0d", kind, cycle, length);
+      clear     <= kind[1];
+      out_reset <= kind[0];
+      repeat (length) @(posedge clk);
+      clear     <= 1'b0;
+      out_reset <= 1'b0;
+    end
+  end
+
+  // every Gray step changes at most one bit
+  logic [12:0] gray_before;
+  logic        gray_known;
+
+  always @(posedge clk_sample or negedge rst_sample_n) begin
+    if (!rst_sample_n) begin
+      gray_known <= 1'b0;
+    end else begin
+      gray_known  <= 1'b1;
+      gray_before <= reader_count_gray;
+      if (gray_known) begin
+        assert ($countones(gray_before ^ reader_count_gray) <= 1)
+          else $error("Gray count stepped from %h to %h", gray_before, reader_count_gray);
+      end
+    end
+  end
+
+  // accepted symbols, in the order of the requests
+  int  queue [$];
+  int  sample_cycle;
+  logic req_before;
+  logic in_reset_before;
+  logic reset_seen_before;
+  logic underrun_before = 1'b0;
+  int  released_symbol;
+
+  // a symbol whose copy is cut short by either reset never reaches the reader
+  logic drop_logged = 1'b0;
+
+  always @(posedge clk) begin
+    if (u_copy.job == 2'd1 && !u_copy.crossing_ok && !drop_logged) begin
+      $fdisplay(log_file, "drop %0d", copied_symbol);
+    end
+    drop_logged <= u_copy.job == 2'd1 && !u_copy.crossing_ok;
+  end
+
+  always @(posedge clk) begin
+    if (sym_release && expected_index == 768) begin
+      released_symbol <= current;
+    end
+    if (req_before != sym_req_toggle) begin
+      $fdisplay(log_file, "request %0d %0d", sample_cycle, released_symbol);
+      queue.push_back(released_symbol);
+    end
+    req_before <= sym_req_toggle;
+  end
+
+  initial begin
+    req_before = 1'b0;
+    released_symbol = -1;
+    sample_cycle = 0;
+    in_reset_before = 1'b1;
+    reset_seen_before = 1'b1;
+  end
+
+  always @(posedge clk_sample) begin
+    sample_cycle <= sample_cycle + 1;
+    $fdisplay(dac_file, "%0d %0d %03h %04h", sample_cycle, dac_txen, dac_data, u_reader.y);
+    if (rst_sample_n && u_reader.accept) begin
+      if (queue.size() == 0) begin
+        $error("reader took a symbol that was never requested");
+      end else begin
+        $fdisplay(log_file, "accept %0d %0d", sample_cycle, queue.pop_front());
+      end
+    end
+    if (u_reader.reset_req_sync && !reset_seen_before) begin
+      $fdisplay(log_file, "cut %0d", sample_cycle);
+    end
+    reset_seen_before <= u_reader.reset_req_sync;
+    if (in_reset_before && u_reader.state != 2'd3) begin
+      foreach (queue[i]) $fdisplay(log_file, "absorb %0d", queue[i]);
+      queue.delete();
+    end
+    in_reset_before <= u_reader.state == 2'd3;
+    if (underrun_before != underrun_toggle) begin
+      $fdisplay(log_file, "underrun %0d", sample_cycle);
+    end
+    underrun_before <= underrun_toggle;
+  end
+
+  // buffer accesses: port A writes and port B reads of one address must keep clear of each other
+  real last_read [3 * 512];
+  real last_write [3 * 512];
+  logic written [3 * 512];
+  real worst_before;
+  real worst_after;
+  real tail_before;
+  real tail_after;
+
+  initial begin
+    for (int i = 0; i < 3 * 512; i++) begin
+      last_read[i]  = -1.0e9;
+      last_write[i] = -1.0e9;
+      written[i]    = 1'b0;
+    end
+    worst_before = 1.0e9;
+    worst_after  = 1.0e9;
+    tail_before  = 1.0e9;
+    tail_after   = 1.0e9;
+  end
+
+  always @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      if (ob_a_enable[m]) begin
+        int  slot;
+        real after;
+        slot  = 512 * m + int'(ob_a_addr[9*m +: 9]);
+        after = ($realtime - last_read[slot]) / sample_period;
+        if (after < worst_after) worst_after = after;
+        if (3 * int'(ob_a_addr[9*m +: 9]) + m >= 1024 && after < tail_after) tail_after = after;
+        if ($realtime - last_read[slot] < 1.0) begin
+          $error("write of macro %0d address %0d %0.3f ns after its read", m, ob_a_addr[9*m +: 9],
+                 $realtime - last_read[slot]);
+          errors = errors + 1;
+        end
+        $fdisplay(write_file, "%0d %0d %0d %h", u_reader.count, m, ob_a_addr[9*m +: 9], ob_a_wdata[32*m +: 32]);
+        last_write[slot] = $realtime;
+        written[slot]    = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk_sample) begin
+    for (int m = 0; m < 3; m++) begin
+      if (ob_b_enable[m]) begin
+        int  slot;
+        real gap_before;
+        slot = 512 * m + int'(ob_b_addr[9*m +: 9]);
+        if (written[slot]) begin
+          gap_before = ($realtime - last_write[slot]) / sample_period;
+          if (gap_before < worst_before) worst_before = gap_before;
+          if (3 * int'(ob_b_addr[9*m +: 9]) + m >= 1024 && gap_before < tail_before) tail_before = gap_before;
+          if ($realtime - last_write[slot] < 1.0) begin
+            $error("read of macro %0d address %0d %0.3f ns after its write", m, ob_b_addr[9*m +: 9],
+                   $realtime - last_write[slot]);
+            errors = errors + 1;
+          end
+          written[slot] = 1'b0;
+        end
+        last_read[slot] = $realtime;
+      end
+    end
+  end
+
+  // ports never unknown once out of reset
+  always @(posedge clk) begin
+    if (rst_n && cycle > 4) begin
+      assert (!$isunknown({copy_req, stash_req, sym_release, ob_a_enable, reset_req, restart_busy,
+                           sym_req_toggle, dac_underrun, symbol_sent}))
+        else $error("unknown control output of out_copy");
+    end
+  end
+
+  always @(posedge clk_sample) begin
+    if (rst_sample_n) begin
+      assert (!$isunknown({dac_txen, dac_data, ob_b_enable, reset_ack, sym_ack_toggle}))
+        else $error("unknown control output of out_reader");
+    end
+  end
+
+  // end of run
+  int sent;
+  int underruns;
+
+  always @(posedge clk) begin
+    if (symbol_sent) sent = sent + 1;
+    if (dac_underrun) underruns = underruns + 1;
+  end
+
+  initial begin
+    sent = 0;
+    underruns = 0;
+    wait (cycle == run_cycles);
+    $fdisplay(log_file, "end %0d %0d %0d %0d", sample_cycle, sent, underruns, current);
+    $display("symbols sent %0d, underruns %0d, symbols served %0d of %0d", sent, underruns, current,
+             symbol_total);
+    $display("window margins in sample periods: write after read %0.2f (tail %0.2f), read after write %0.2f (tail %0.2f)",
+             worst_after, tail_after, worst_before, tail_before);
+    if (errors != 0) begin
+      $error("%0d errors", errors);
+    end
+    $fclose(log_file);
+    $fclose(dac_file);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+--timescale 1ns/1ps
+rtl/sync_2ff.sv
+rtl/spi_target.sv
+rtl/reg_file.sv
+tb/unit/spi_reg_tb.sv
