@@ -38,7 +38,7 @@ four-state-rtl:
 	mkdir -p $(FOURSTATE_RUN)
 	@echo "four-state on $(FOURSTATE_RTL)/: clock_div3 starts from random two-state values, all else unknown"
 	for seed in $(FOURSTATE_SEEDS); do \
-	  $(POPPY) sim $(POPPY_COMMON) -I$(FOURSTATE_RTL) $(SIM_MODELS) $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(FLOW_RTL)) \
+	  $(POPPY) sim $(POPPY_COMMON) -I$(FOURSTATE_RTL) $(SIM_MODELS) $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(RELEASE_RTL_NAMES)) \
 	    tests/fourstate/fourstate_tb.sv --top fourstate_tb --seed $$seed \
 	    --two-state=random:$$seed --two-state-module clock_div3 > $(FOURSTATE_RUN)/rtl_$$seed.log 2>&1 \
 	    || { grep -v "warning:" $(FOURSTATE_RUN)/rtl_$$seed.log | tail -n 20; exit 1; }; \

@@ -4,7 +4,8 @@ ECO1_FINAL_INPUTS += tools/hooks/extract.tcl
 ECO1_REPORT_INPUTS += tools/hooks/extract.tcl
 
 $(ECO1_SYNTH): $(ECO1_DIR)/synth/inputs.sha256
-	$(GATESYN) tools/synth.tcl $(ECO1_DIR)/synth $(ECO1_RTL) > $(ECO1_DIR)/synth/synth.log 2>&1 \
+	$(call gatesyn_in,$(ECO1_SRC),tools/synth.tcl,$(CURDIR)/$(ECO1_DIR)/synth $(RELEASE_RTL_NAMES)) \
+	  > $(ECO1_DIR)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(ECO1_DIR)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO1_DIR)/synth/synth.log
 

@@ -1,7 +1,8 @@
 # Rules of flow/eco2.mk that run gatesyn and laypnr
 
 $(ECO2_SYNTH): $(ECO2_DIR)/synth/inputs.sha256
-	$(GATESYN) tools/synth.tcl $(ECO2_DIR)/synth $(ECO2_RTL) > $(ECO2_DIR)/synth/synth.log 2>&1 \
+	$(call gatesyn_in,$(ECO2_SRC),tools/synth.tcl,$(CURDIR)/$(ECO2_DIR)/synth $(RELEASE_RTL_NAMES)) \
+	  > $(ECO2_DIR)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(ECO2_DIR)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO2_DIR)/synth/synth.log
 
@@ -9,12 +10,14 @@ $(ECO2_SYNTH): $(ECO2_DIR)/synth/inputs.sha256
 # release 1.2 reference built as they tell (the count of operators that
 # followed is FLOW-063)
 $(ECO2_CHOICES): $(ECO2_CHOICES_DIR)/inputs.sha256
-	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(ECO2_CHOICES_DIR) write $(ECO2_CHOICES) $(ECO1_RTL) \
+	$(call gatesyn_in,$(ECO1_SRC),tools/synth_like.tcl,$(CURDIR)/$(ECO2_CHOICES_DIR) \
+	  write $(CURDIR)/$(ECO2_CHOICES) $(RELEASE_RTL_NAMES),SYNTH_KEEP_IN_PLACE=) \
 	  > $(ECO2_CHOICES_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO2_CHOICES_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(ECO2_CHOICES_DIR)/synth.log
 
 $(ECO2_REF): $(ECO2_REF_DIR)/inputs.sha256
-	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(ECO2_REF_DIR) follow $(ECO2_CHOICES) $(ECO2_RTL) \
+	$(call gatesyn_in,$(ECO2_SRC),tools/synth_like.tcl,$(CURDIR)/$(ECO2_REF_DIR) \
+	  follow $(CURDIR)/$(ECO2_CHOICES) $(RELEASE_RTL_NAMES),SYNTH_KEEP_IN_PLACE=) \
 	  > $(ECO2_REF_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO2_REF_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-063\|FLOW-040" $(ECO2_REF_DIR)/synth.log
 
@@ -24,26 +27,30 @@ $(ECO2_TRIALS)/carried/carried_choices.txt: $(ECO2_REF) tools/carry_choices.py
 	python3 tools/carry_choices.py $(ECO2_CHOICES) $(ECO2_REF_DIR)/choices.txt --out $@
 
 $(ECO2_TRIALS)/carried/pamlico_tx.v: $(ECO2_TRIALS)/carried/carried_choices.txt
-	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(dir $@) follow $< $(ECO2_RTL) \
+	$(call gatesyn_in,$(ECO2_SRC),tools/synth_like.tcl,$(CURDIR)/$(dir $@) \
+	  follow $(CURDIR)/$< $(RELEASE_RTL_NAMES),SYNTH_KEEP_IN_PLACE=) \
 	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
 	grep -h "FLOW-063\|FLOW-040" $(dir $@)synth.log
 
 $(ECO2_TRIALS)/choices-1.0/choices.txt: $(SYNTH_NETLIST) tools/synth_like.tcl
 	mkdir -p $(dir $@)
-	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(dir $@) write $@ $(FLOW_RTL) \
+	$(call gatesyn_in,$(SYNTH_SRC),tools/synth_like.tcl,$(CURDIR)/$(dir $@) \
+	  write $(CURDIR)/$@ $(RELEASE_RTL_NAMES),SYNTH_KEEP_IN_PLACE=) \
 	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
 	cmp $(dir $@)pamlico_tx.v $(SYNTH_NETLIST) \
 	  || { echo "the re-run differs from the release 1.0 synthesis $(SYNTH_NETLIST)"; rm -f $@; exit 1; }
 
 $(ECO2_TRIALS)/from-1.0/pamlico_tx.v: $(ECO2_TRIALS)/choices-1.0/choices.txt $(ECO2_REF)
 	mkdir -p $(dir $@)
-	SYNTH_KEEP_IN_PLACE= $(GATESYN) tools/synth_like.tcl $(dir $@) follow $< $(ECO2_RTL) \
+	$(call gatesyn_in,$(ECO2_SRC),tools/synth_like.tcl,$(CURDIR)/$(dir $@) \
+	  follow $(CURDIR)/$< $(RELEASE_RTL_NAMES),SYNTH_KEEP_IN_PLACE=) \
 	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
 	grep -h "FLOW-063\|FLOW-040" $(dir $@)synth.log
 
 $(ECO2_TRIALS)/fft-kept/pamlico_tx.v: $(ECO2_REF)
 	mkdir -p $(dir $@)
-	SYNTH_KEEP_IN_PLACE=fft $(GATESYN) tools/synth_like.tcl $(dir $@) follow $(ECO2_CHOICES) $(ECO2_RTL) \
+	$(call gatesyn_in,$(ECO2_SRC),tools/synth_like.tcl,$(CURDIR)/$(dir $@) \
+	  follow $(CURDIR)/$(ECO2_CHOICES) $(RELEASE_RTL_NAMES),SYNTH_KEEP_IN_PLACE=fft) \
 	  > $(dir $@)synth.log 2>&1 || { tail -n 30 $(dir $@)synth.log; exit 1; }
 	grep -h "FLOW-063\|FLOW-040" $(dir $@)synth.log
 

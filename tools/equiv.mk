@@ -26,8 +26,8 @@ equivalence-inputs: $(PLACE_DEF)
 	mkdir -p $(EQUIV_DIR)/in
 	cp $(PLACE_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp tools/equiv_pads.v $(EQUIV_DIR)/in/pads.v
-	$(GATESYN) ref --top pamlico_tx $(addprefix --lib ,$(EQUIV_REF_LIBS)) -I rtl \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(FLOW_RTL) \
+	$(GATESYN) ref --top pamlico_tx $(addprefix --lib ,$(EQUIV_REF_LIBS)) -I $(RELEASE_SRC)/rtl \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RELEASE_RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp -r build/synth/stages $(EQUIV_DIR)/in/stages
 	for stage in $(EQUIV_DIR)/in/stages/*.v; do cat tools/equiv_pads.v >> $$stage; done

@@ -3,8 +3,13 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 
+# gatesyn inside a release's source folder: $(call gatesyn_in,FOLDER,SCRIPT,ARGUMENTS[,ENVIRONMENT]),
+# with every path among the arguments absolute
+gatesyn_in = ( cd $(1) && $(4) $(GATESYN) $(CURDIR)/$(2) $(3) )
+
 $(SYNTH_NETLIST): build/synth/inputs.sha256
-	$(GATESYN) tools/synth.tcl build/synth $(FLOW_RTL) > build/synth/synth.log 2>&1 \
+	$(call source_folder,$(SYNTH_SRC),$(RELEASE_SRC)/rtl)
+	$(call gatesyn_in,$(SYNTH_SRC),tools/synth.tcl,$(CURDIR)/build/synth $(RELEASE_RTL_NAMES)) > build/synth/synth.log 2>&1 \
 	  || { tail -n 30 build/synth/synth.log; exit 1; }
 	grep -h "FLOW-040" build/synth/synth.log
 
