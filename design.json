@@ -91,8 +91,13 @@
       "+test=blocks",
       "+test=mapswitch",
       "+test=long_gi",
-      "+test=host"
-    ]
+      "+test=host",
+      "+test=powerup"
+    ],
+    "defines": {
+      "PAMLICO_IDCODE": "32'h35054001",
+      "PAMLICO_VERSION": "16'h0005"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "model/pamlico_model.py",

@@ -33,6 +33,13 @@ resized or moved. Its timing and power are those of release 1.1 (run
 release-1.2), and its sign-off is open on the equivalence check alone
 (release history).
 
+The sources in ``rtl/`` and ``tb/`` are the main line: the release 1.2
+function as plain RTL, with the release 1.1 start-up rule for the memory
+test and release 1.2's IDCODE and VERSION. No layout has been built from
+them yet. They are the start of revision B, the same die made smaller, and
+the released layouts above are rebuilt from their own frozen sources
+(release history, Rebuilding a release).
+
 Die and pads
 ------------
 

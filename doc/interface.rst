@@ -240,6 +240,8 @@ The values are codes and are compared for equality. A die that reads 0x0001
 TAP after rst_n before a BIST_CTRL update (JTAG, below), as release 1.1
 requires.
 
+The main line reads release 1.2's values until revision B sets its own.
+
 When several requests meet
 --------------------------
 

@@ -539,6 +539,10 @@ rst_n described under Memory test, which does no harm on release 1.0. The
 values of release 1.2 were chosen because spare cells of release 1.1 can make
 them in metal alone (Release history, Release 1.2).
 
+The RTL of the main line is the release 1.2 function and reads release 1.2's
+values. Revision B will set its own version field and VERSION in this table
+before its RTL changes.
+
 Clocks
 ------
 

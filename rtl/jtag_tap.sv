@@ -9,13 +9,15 @@ module jtag_tap (
   input  logic        tdi,
   output logic        tdo,
   output logic        bist_start_toggle,
+  output logic        test_logic_reset,
   input  logic [15:0] bist_status
 );
 
   localparam logic [3:0]  IR_IDCODE      = 4'b0001;
   localparam logic [3:0]  IR_BIST_CTRL   = 4'b0100;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0101;
-  localparam logic [31:0] IDCODE         = 32'h15054001;
+  // version field (bits 31:28): 1 in releases 1.0 and 1.1, 3 from release 1.2
+  localparam logic [31:0] IDCODE         = 32'h35054001;
 
   // controller
   typedef enum logic [3:0] {
@@ -38,10 +40,11 @@ module jtag_tap (
   } state_t;
 
   state_t state;
+  state_t tap_state;
   state_t state_next;
 
   always_comb begin
-    case (state)
+    case (tap_state)
       TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
       RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
       SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
@@ -62,13 +65,21 @@ module jtag_tap (
     endcase
   end
 
+  // Test-Logic-Reset has a flop of its own, which overrides the other state
+  // bits. The core reads it through a synchronizer, and because it is part of
+  // the state, no power-up value can show Test-Logic-Reset while the
+  // controller acts as if it were elsewhere.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
+      test_logic_reset <= 1'b1;
     end else begin
       state <= state_next;
+      test_logic_reset <= state_next == TEST_LOGIC_RESET;
     end
   end
+
+  assign tap_state = test_logic_reset ? TEST_LOGIC_RESET : state;
 
   // instruction register
   logic [3:0] ir_shift;
@@ -79,7 +90,7 @@ module jtag_tap (
       ir_shift <= 4'd0;
       instruction <= IR_IDCODE;
     end else begin
-      case (state)
+      case (tap_state)
         TEST_LOGIC_RESET: instruction <= IR_IDCODE;
         CAPTURE_IR:       ir_shift <= 4'b0001;
         SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
@@ -138,9 +149,9 @@ module jtag_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= 32'd0;
-    end else if (state == CAPTURE_DR) begin
+    end else if (tap_state == CAPTURE_DR) begin
       dr_shift <= dr_capture;
-    end else if (state == SHIFT_DR) begin
+    end else if (tap_state == SHIFT_DR) begin
       dr_shift <= {dr_in_31, dr_shift[31:17], dr_in_15, dr_shift[15:2], dr_in_0};
     end
   end
@@ -151,7 +162,7 @@ module jtag_tap (
     if (!trst_n) begin
       bist_start_toggle <= 1'b0;
     end else begin
-      bist_start_toggle <= state == UPDATE_DR && instruction == IR_BIST_CTRL && dr_shift[0];
+      bist_start_toggle <= tap_state == UPDATE_DR && instruction == IR_BIST_CTRL && dr_shift[0];
     end
   end
 
@@ -173,9 +184,9 @@ module jtag_tap (
   always_ff @(negedge tck or negedge tdo_rst_n) begin
     if (!tdo_rst_n) begin
       tdo <= 1'b0;
-    end else if (state == SHIFT_IR) begin
+    end else if (tap_state == SHIFT_IR) begin
       tdo <= ir_shift[0];
-    end else if (state == SHIFT_DR) begin
+    end else if (tap_state == SHIFT_DR) begin
       tdo <= dr_shift[0];
     end else begin
       tdo <= 1'b0;

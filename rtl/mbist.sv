@@ -8,6 +8,7 @@ module mbist (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         start_toggle,
+  input  logic         tap_reset,
   output logic         bist_active,
   output logic         bist_done,
   output logic [15:0]  bist_status,
@@ -55,7 +56,29 @@ module mbist (
     end
   end
 
-  assign start = start_sync && !start_last && !test_mode;
+  // TAP reset seen since rst_n
+  // The TAP keeps its state through rst_n and its flops power up at random, so
+  // a request is taken only after the controller has been in Test-Logic-Reset
+  // with no request pending. A level or pulse left from power-up is ignored.
+  logic tap_reset_sync;
+  logic tap_reset_seen;
+
+  sync_2ff u_sync_tap_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tap_reset),
+    .q     (tap_reset_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_reset_seen <= 1'b0;
+    end else if (tap_reset_sync && !start_sync) begin
+      tap_reset_seen <= 1'b1;
+    end
+  end
+
+  assign start = start_sync && !start_last && tap_reset_seen && !test_mode;
 
   // sequence
   typedef enum logic [3:0] {

@@ -111,6 +111,7 @@ module pamlico_core (
   wire        bist_done;
   wire [15:0] bist_status;
   wire        bist_start_toggle;
+  wire        tap_test_logic_reset;
   wire [5:0]  map_valid_set;
   wire [5:0]  map_valid_clear;
   wire [5:0]  map_valid;
@@ -611,6 +612,7 @@ module pamlico_core (
     .tdi               (jtag_tdi),
     .tdo               (jtag_tdo),
     .bist_start_toggle (bist_start_toggle),
+    .test_logic_reset  (tap_test_logic_reset),
     .bist_status       (bist_status)
   );
 
@@ -619,6 +621,7 @@ module pamlico_core (
     .rst_n            (rst_core_n),
     .test_mode        (test_mode),
     .start_toggle     (bist_start_toggle),
+    .tap_reset        (tap_test_logic_reset),
     .bist_active      (bist_active),
     .bist_done        (bist_done),
     .bist_status      (bist_status),

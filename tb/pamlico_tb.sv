@@ -36,7 +36,7 @@ module pamlico_tb;
   localparam logic [3:0]  IR_BIST_CTRL   = 4'b0100;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0101;
   localparam logic [3:0]  IR_BYPASS      = 4'b1111;
-  localparam logic [31:0] IDCODE         = 32'h1505_4001;
+  localparam logic [31:0] IDCODE         = `PAMLICO_IDCODE;
 
   // Figures from the specification
   localparam int SYMBOL_CYCLES_MAX = 4800;
@@ -540,6 +540,7 @@ module pamlico_tb;
   localparam int TAP_SHIFT = 1;
   localparam int TAP_IR    = 2;
   localparam int TAP_DR    = 3;
+  localparam int TAP_RESET = 4;
 
   int          tap_operation = TAP_IDLE;
   logic [31:0] tap_data = 32'd0;
@@ -566,6 +567,12 @@ module pamlico_tb;
         tap_tms[1] = 1'b0;
         tap_tms[2] = 1'b0;
         tap_length = 3;
+      end
+      TAP_RESET: begin
+        for (int i = 0; i < 5; i++)
+          tap_tms[i] = 1'b1;
+        tap_tms[5] = 1'b0;
+        tap_length = 6;
       end
       default: begin
         tap_tms[0] = 1'b1;
@@ -615,6 +622,11 @@ module pamlico_tb;
   // From Test-Logic-Reset to Run-Test/Idle
   task automatic tap_idle;
     tap_run(TAP_IDLE, 32'd0, 0);
+  endtask
+
+  // Test-Logic-Reset by TMS alone, from any state, then Run-Test/Idle
+  task automatic tap_reset;
+    tap_run(TAP_RESET, 32'd0, 0);
   endtask
 
   // From Run-Test/Idle to Shift-DR, where the TAP stays while TMS is low
@@ -676,7 +688,10 @@ module pamlico_tb;
   logic rst_n_early = 1'b0;
 
   // mac_ready as it stood half a core period before each mac_clk edge
+  // It is read 1 ps after the falling edge, so that a reset applied on that
+  // edge has reached mac_ready as well as rst_n.
   always @(negedge clk_core) begin
+    #0.001;
     mac_ready_early = mac_ready;
     rst_n_early = rst_n;
   end
@@ -1003,7 +1018,8 @@ module pamlico_tb;
     return SAMPLE_PERIOD * (burst_stop[frame] - burst_first[frame]) + 150000.0;
   endfunction
 
-  // Power-up with both reset pins low from time zero
+  // Power-up with rst_n low from time zero, and jtag_trst_n low from 1 ns in
+  // every run but the power-up one
   task automatic power_up(input realtime length);
     mac_blocked = 1'b1;
     dac_blocked = 1'b1;
@@ -1191,7 +1207,7 @@ module pamlico_tb;
     foreach (reset_value[i])
       reset_value[i] = 16'd0;
     reset_value[REG_ID] = 16'h5054;
-    reset_value[REG_VERSION] = 16'h0001;
+    reset_value[REG_VERSION] = `PAMLICO_VERSION;
     reset_value[REG_CONTROL] = 16'h0003;
     spi_read_burst(REG_ID, 22);
     for (int i = 0; i < 22; i++) begin
@@ -1695,7 +1711,9 @@ module pamlico_tb;
   always @(posedge spi_irq)
     irq_rise_time = $realtime;
 
-  // IDCODE after reset, then each instruction
+  // IDCODE after reset, each instruction, then IDCODE again after a reset by
+  // TMS. The memory test takes a start only once the TAP has been reset since
+  // the last rst_n, and this reset is that one for both memory tests below.
   task automatic check_tap;
     note("TAP instructions");
     tap_idle();
@@ -1710,6 +1728,8 @@ module pamlico_tb;
     check_bypass(4'b0110);
     tap_instruction(4'b1010);
     check_bypass(4'b1010);
+    tap_reset();
+    check_idcode();
   endtask
 
   // The memory test in mid-frame runs on the maps that the earlier checks
@@ -1779,8 +1799,10 @@ module pamlico_tb;
     if (mac_clk_rises - rises < 31 || mac_clk_rises - rises > 33)
       fail($sformatf("mac_clk rose %0d times in 32 core cycles of test mode", mac_clk_rises - rises));
 
-    // SPI and the TAP work, the tone-map write is lost, and BIST does not start
-    tap_idle();
+    // SPI and the TAP work, the tone-map write is lost, and BIST does not
+    // start. The TAP is reset after the rst_n of the mode change, so that only
+    // test_mode holds the start back.
+    tap_reset();
     check_idcode();
     expect_register(REG_ID, 16'h5054);
     expect_register(REG_CONTROL, 16'h0003);
@@ -1887,10 +1909,54 @@ module pamlico_tb;
     check_test_mode();
   endtask
 
+  // The TAP is left as it powered up, with jtag_trst_n high and TCK still,
+  // until the short frame has gone out. A start request held in its flops
+  // must not start the memory test at rst_n, nor may a reset by TMS alone.
+  task automatic run_powerup;
+    logic [15:0] status;
+
+    load_case(SHORT_CASE);
+    deadline = 4.0e6;
+    short_time = frame_time(SHORT_FRAME);
+    power_up(300.0);
+    setup_short();
+
+    note("short frame with the TAP as it powered up");
+    arm_short();
+    stream_clear();
+    stream_frame(SHORT_FRAME);
+    mac_go();
+    wait_mac_idle(50000.0);
+    wait_dac_done(short_time);
+    check_counters(1, 0, burst_symbols(SHORT_FRAME));
+    check_no_bist();
+
+    note("TAP reset by TMS");
+    tap_reset();
+    check_idcode();
+    // the revision that tells release 1.2 from 1.0 and 1.1, read over SPI
+    expect_register(REG_VERSION, `PAMLICO_VERSION);
+    read_bist_status_tap(status);
+    if (status != 16'h0000)
+      fail($sformatf("BIST_STATUS over JTAG reads %04h after the TAP reset, expected 0000", status));
+    #(RESET_SETTLE);
+    check_no_bist();
+  endtask
+
+  // A memory test would have set bist_done, asserted the datapath reset and
+  // cleared the maps.
+  task automatic check_no_bist;
+    expect_register(REG_BIST_STATUS, 16'h0000);
+    expect_register(REG_STATUS, 16'h0000, STATUS_EVENTS);
+    expect_register(REG_CONTROL, 16'h0000);
+    expect_register(REG_MAP_VALID, short_map_valid());
+  endtask
+
   // Each test runs in a process of its own.
-  localparam int TEST_NONE = 0;
-  localparam int TEST_CASE = 1;
-  localparam int TEST_HOST = 2;
+  localparam int TEST_NONE    = 0;
+  localparam int TEST_CASE    = 1;
+  localparam int TEST_HOST    = 2;
+  localparam int TEST_POWERUP = 3;
 
   int test_started = TEST_NONE;
   bit test_finished = 1'b0;
@@ -1908,6 +1974,14 @@ module pamlico_tb;
     wait (test_started != TEST_NONE);
     if (test_started == TEST_HOST) begin
       run_host();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started != TEST_NONE);
+    if (test_started == TEST_POWERUP) begin
+      run_powerup();
       test_finished = 1'b1;
     end
   end
@@ -1947,15 +2021,19 @@ module pamlico_tb;
     join_none
 
     // TCK does not run at power-up, so the simulator applies the TAP reset
-    // only on an edge of jtag_trst_n. The pin starts high and falls at 1 ns.
+    // only on an edge of jtag_trst_n. The pin starts high and falls at 1 ns,
+    // except in the power-up run, which never resets the TAP through it.
     #(1.0);
-    jtag_trst_n = 1'b0;
+    if (test_name != "powerup")
+      jtag_trst_n = 1'b0;
 
     case (test_name)
       "workload", "qam917", "refused", "robo", "blocks", "mapswitch", "long_gi":
         test_started = TEST_CASE;
       "host":
         test_started = TEST_HOST;
+      "powerup":
+        test_started = TEST_POWERUP;
       default:
         fail({"unknown test '", test_name, "'"});
     endcase

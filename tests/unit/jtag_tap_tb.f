@@ -6,4 +6,4 @@ rtl/sync_2ff.sv
 rtl/clock_mux.sv
 rtl/reset_sync.sv
 rtl/jtag_tap.sv
-tb/unit/jtag_tap_tb.sv
+tests/unit/jtag_tap_tb.sv

@@ -5,4 +5,4 @@ rtl/sram_1p_512x64.sv
 rtl/mapper_point.sv
 rtl/mapper_count.sv
 rtl/mapper.sv
-tb/unit/mapper_tb.sv
+tests/unit/mapper_tb.sv

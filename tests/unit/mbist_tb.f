@@ -15,4 +15,4 @@ rtl/sram_1p_256x48.sv
 rtl/sram_1p_512x64.sv
 rtl/mbist_collar.sv
 rtl/mbist.sv
-tb/unit/mbist_tb.sv
+tests/unit/mbist_tb.sv

@@ -1,4 +1,4 @@
 --timescale 1ns/1ps
 +incdir+rtl
 rtl/mac_rx.sv
-tb/unit/mac_rx_tb.sv
+tests/unit/mac_rx_tb.sv

@@ -4,11 +4,12 @@
 module jtag_tap_tb;
 
   logic        tck = 1'b0;
-  logic        trst_n = 1'b0;
+  logic        trst_n = 1'b1;
   logic        tms = 1'b1;
   logic        tdi = 1'b0;
   logic        tdo;
   logic        bist_start_toggle;
+  logic        test_logic_reset;
   logic [15:0] bist_status = 16'd0;
 
   // the status comes from the core clock
@@ -28,6 +29,7 @@ module jtag_tap_tb;
     .tdi               (tdi),
     .tdo               (tdo),
     .bist_start_toggle (bist_start_toggle),
+    .test_logic_reset  (test_logic_reset),
     .bist_status       (bist_status)
   );
 
@@ -60,6 +62,74 @@ module jtag_tap_tb;
     if (bist_start_toggle) start_high++;
   end
 
+  // reference controller, stepped by the TMS that the bench drives
+  localparam int TEST_LOGIC_RESET = 0;
+  localparam int RUN_TEST_IDLE    = 1;
+  localparam int SELECT_DR        = 2;
+  localparam int CAPTURE_DR       = 3;
+  localparam int SHIFT_DR         = 4;
+  localparam int EXIT1_DR         = 5;
+  localparam int PAUSE_DR         = 6;
+  localparam int EXIT2_DR         = 7;
+  localparam int UPDATE_DR        = 8;
+  localparam int SELECT_IR        = 9;
+  localparam int CAPTURE_IR       = 10;
+  localparam int SHIFT_IR         = 11;
+  localparam int EXIT1_IR         = 12;
+  localparam int PAUSE_IR         = 13;
+  localparam int EXIT2_IR         = 14;
+  localparam int UPDATE_IR        = 15;
+
+  function automatic int next_state(input int state, input logic tms_value);
+    case (state)
+      TEST_LOGIC_RESET: return tms_value ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return tms_value ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return tms_value ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return tms_value ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return tms_value ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return tms_value ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return tms_value ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return tms_value ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return tms_value ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return tms_value ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return tms_value ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return tms_value ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return tms_value ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return tms_value ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return tms_value ? UPDATE_IR : SHIFT_IR;
+      default:          return tms_value ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  int expected_state = TEST_LOGIC_RESET;
+  bit visited [16];
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      expected_state = TEST_LOGIC_RESET;
+    else
+      expected_state = next_state(expected_state, tms);
+  end
+
+  // test_logic_reset is high in Test-Logic-Reset and in no other state
+  task automatic check_test_logic_reset(input string when);
+    if (test_logic_reset !== (expected_state == TEST_LOGIC_RESET)) begin
+      $error("test_logic_reset is %b %s, with the controller in state %0d",
+             test_logic_reset, when, expected_state);
+      errors++;
+    end
+  endtask
+
+  always @(negedge tck) begin
+    visited[expected_state] = 1'b1;
+    check_test_logic_reset("after a TCK edge");
+  end
+
+  always @(negedge trst_n) begin
+    #1;
+    check_test_logic_reset("in jtag reset");
+  end
+
   // one TCK cycle: TMS and TDI change after the falling edge, TDO is read at the rising edge
   task automatic clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
     tms = tms_value;
@@ -74,6 +144,13 @@ module jtag_tap_tb;
   task automatic idle(input int cycles);
     logic ignored;
     repeat (cycles) clock(1'b0, 1'b0, ignored);
+  endtask
+
+  // sixteen TCK cycles with this TMS, bit 0 first
+  task automatic walk(input logic [15:0] pattern);
+    logic ignored;
+    for (int i = 0; i < 16; i++)
+      clock(pattern[i], 1'b0, ignored);
   endtask
 
   task automatic reset_by_tms();
@@ -121,16 +198,20 @@ module jtag_tap_tb;
   logic [3:0]  ir_captured;
   logic [31:0] dr;
 
+  // The simulator applies the TAP reset only on an edge of trst_n, so the
+  // pin starts high and falls at 1 ns.
   initial begin
-    #120;
+    #1;
+    trst_n = 1'b0;
+    #119;
     trst_n = 1'b1;
     idle(2);
 
     // IDCODE after reset, also when read in two parts around Pause-DR
     shift_dr(32'h0, 32, 0, dr);
-    check("IDCODE", dr, 32'h15054001);
+    check("IDCODE", dr, 32'h35054001);
     shift_dr(32'h0, 32, 13, dr);
-    check("IDCODE across a pause", dr, 32'h15054001);
+    check("IDCODE across a pause", dr, 32'h35054001);
 
     // instruction capture and BYPASS
     shift_ir(4'b1111, ir_captured);
@@ -141,10 +222,20 @@ module jtag_tap_tb;
     shift_dr(32'h0000_00C3, 9, 0, dr);
     check("unused code as BYPASS", dr, 32'h0000_0186);
 
+    // both columns with their pauses, from Run-Test/Idle back to it; TDI
+    // stays low, so Update-IR loads 0b0000 (BYPASS)
+    walk(16'b0110_1001_1110_1001);
+
     // Test-Logic-Reset through TMS brings back IDCODE
     reset_by_tms();
     shift_dr(32'h0, 32, 0, dr);
-    check("IDCODE after TMS reset", dr, 32'h15054001);
+    check("IDCODE after TMS reset", dr, 32'h35054001);
+    for (int state = 0; state < 16; state++) begin
+      if (!visited[state]) begin
+        $error("controller state %0d never reached", state);
+        errors++;
+      end
+    end
 
     // BIST_CTRL: a 1 starts the test with one request of one TCK period
     shift_ir(4'b0100, ir_captured);
@@ -195,7 +286,7 @@ module jtag_tap_tb;
     trst_n = 1'b1;
     idle(1);
     shift_dr(32'h0, 32, 0, dr);
-    check("IDCODE after TRST", dr, 32'h15054001);
+    check("IDCODE after TRST", dr, 32'h35054001);
 
     $display("jtag_tap: %0d errors", errors);
     if (errors == 0) begin

@@ -10,4 +10,4 @@ rtl/fft_prep.sv
 rtl/fft_radix3.sv
 rtl/fft_radix8.sv
 rtl/fft.sv
-tb/unit/fft_tb.sv
+tests/unit/fft_tb.sv

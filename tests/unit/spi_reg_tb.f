@@ -2,4 +2,4 @@
 rtl/sync_2ff.sv
 rtl/spi_target.sv
 rtl/reg_file.sv
-tb/unit/spi_reg_tb.sv
+tests/unit/spi_reg_tb.sv

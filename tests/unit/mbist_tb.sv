@@ -10,6 +10,7 @@ module mbist_tb;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic start_toggle = 1'b0;
+  logic tap_reset = 1'b0;
 
   always #(CORE_PERIOD / 2) clk = ~clk;
 
@@ -47,6 +48,7 @@ module mbist_tb;
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .start_toggle     (start_toggle),
+    .tap_reset        (tap_reset),
     .bist_active      (bist_active),
     .bist_done        (bist_done),
     .bist_status      (bist_status),
@@ -306,6 +308,22 @@ module mbist_tb;
     start_toggle = 1'b0;
   endtask
 
+  // Test-Logic-Reset for three TCK periods, as five TCK cycles with TMS high
+  // give from Run-Test/Idle
+  task automatic reset_tap();
+    tap_reset = 1'b1;
+    #150;
+    tap_reset = 1'b0;
+  endtask
+
+  task automatic expect_idle(input string name);
+    repeat (50) @(negedge clk);
+    if (bist_active !== 1'b0 || bist_status !== 16'h0000) begin
+      $error("%s: BIST started (status %h)", name, bist_status);
+      errors++;
+    end
+  endtask
+
   int cycles;
 
   task automatic run_bist(input string name, input logic [15:0] want);
@@ -340,15 +358,33 @@ module mbist_tb;
   endtask
 
   initial begin
+    // The TAP powers up in Test-Logic-Reset with a start request held, and
+    // TCK stopped. Neither may start the test when rst_n releases.
+    tap_reset = 1'b1;
+    start_toggle = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     traffic = 1'b1;
-    repeat (50) @(negedge clk);
-    if (bist_status !== 16'h0000 || bist_active !== 1'b0) begin
-      $error("status after reset %h", bist_status);
-      errors++;
-    end
+    expect_idle("request held from power-up");
+
+    // a TAP reset that only ever saw a request pending does not count
+    tap_reset = 1'b0;
+    start_toggle = 1'b0;
+    repeat (4) @(negedge clk);
+    request_start();
+    expect_idle("start after a reset with a request pending");
+
+    // rst_n clears an earlier TAP reset
+    reset_tap();
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    request_start();
+    expect_idle("start after rst_n, before the TAP reset");
+    reset_tap();
+    expect_idle("TAP reset");
 
     // clean run, started in the middle of functional traffic
     run_bist("clean", 16'h8000);

@@ -9,4 +9,4 @@ rtl/sram_1p_256x48.sv
 rtl/scrambler.sv
 rtl/turbo_enc.sv
 rtl/chan_intlv.sv
-tb/unit/fec_tb.sv
+tests/unit/fec_tb.sv

@@ -1,0 +1,59 @@
+# The main line: release 1.2's function as plain RTL in rtl/, its testbench
+# in tb/, and the inputs of revision B's area plan. Nothing here reads or
+# writes a released build.
+
+MAIN_RTL := $(sort $(wildcard rtl/*.sv))
+MAIN_INCLUDES := $(sort $(wildcard rtl/*.svh))
+MAIN_DIR := build/main
+MAIN_SYNTH := $(MAIN_DIR)/synth/pamlico_tx.v
+
+.PHONY: check-main-rtl bench-list test-bench-list test-bench-identity test-bench-errors unit-benches main-synth \
+  main-area
+
+# rtl/ must equal the release 1.2 copy that make builds from releases/1.0
+# and the two patches
+check-main-rtl: eco2-src
+	diff -r rtl $(ECO2_SRC)/rtl
+	@echo "check-main-rtl PASS: rtl/ equals the release 1.2 copy $(ECO2_SRC)/rtl ($(words $(MAIN_RTL) $(MAIN_INCLUDES)) files)"
+
+# the bench's run list, kept beside the bench
+bench-list:
+	python3 scripts/bench_list.py design.json tb/bench.json
+
+test-bench-list:
+	python3 tests/test_bench_list.py
+
+# The main line's bench given release 1.1's IDCODE and VERSION must fail at
+# those reads alone: a design file and configuration with 1.1's values are
+# written to the build folder and the bench runs on them.
+IDENTITY_DIR := $(MAIN_DIR)/identity-1.1
+IDENTITY_OUT := build/signoff/identity-1.1
+
+test-bench-identity:
+	mkdir -p $(IDENTITY_DIR)
+	python3 -c "import json, sys; design = json.load(open('design.json')); \
+	  design['bench']['defines'].update(PAMLICO_IDCODE=\"32'h15054001\", PAMLICO_VERSION=\"16'h0001\"); \
+	  json.dump(design, open('$(IDENTITY_DIR)/design.json', 'w'), indent=2)"
+	sed -e 's#^design = .*#design = "$(IDENTITY_DIR)/design.json"#' $(MAIN_CONFIG) > $(IDENTITY_DIR)/pamlico_tx_id.toml
+	! $(SIGNOFF) run $(IDENTITY_DIR)/pamlico_tx_id.toml --only bench -j $(THREADS) --out $(IDENTITY_OUT) \
+	  > $(IDENTITY_DIR)/signoff.log 2>&1
+	python3 scripts/bench_errors.py $(IDENTITY_OUT)/bench \
+	  --expect "IDCODE reads 35054001, expected 15054001" --expect "register 0001 reads 0005, expected 0001" \
+	  --expect "register 0001 resets to 0005, expected 0001" \
+	  --expect "register 0001 reads 0005 after writes, expected 0001"
+
+test-bench-errors:
+	python3 tests/test_bench_errors.py
+
+# the unit testbenches, which drive the units' own ports
+UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.f))))
+UNIT_DIR := $(MAIN_DIR)/unit
+
+# Fresh synthesis of the main line with the synthesis script as it stands,
+# the baseline of revision B's area plan
+main-synth: $(MAIN_SYNTH)
+
+$(MAIN_DIR)/synth/inputs.sha256: flow-force
+	$(call content_stamp,$(MAIN_RTL) $(MAIN_INCLUDES) $(FLOW_SDC) tools/synth.tcl)
+
+include tools/mainline.mk

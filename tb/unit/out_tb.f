@@ -1,11 +1,0 @@
---timescale 1ns/1ps
-+define+FUNCTIONAL
-../../rtl/sync_2ff.sv
-../../rtl/reset_sync.sv
-../../rtl/sram_2p_512x32.sv
-../../rtl/out_window_rom.sv
-../../rtl/out_reader.sv
-../../rtl/out_copy.sv
-/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
-/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-out_tb.sv
