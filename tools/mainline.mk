@@ -3,7 +3,7 @@
 # Each unit testbench from its file list, in the simulator's four states.
 # A bench passes on exit 0 with a PASS line; every bench runs, and the rule
 # fails when any of them failed.
-unit-benches:
+unit-benches: unit-vectors
 	mkdir -p $(UNIT_DIR)
 	failed=0; for bench in $(UNIT_BENCHES); do \
 	  top=$$(sed -n 's/^module \([a-z_]*\).*/\1/p' tests/unit/$$bench.sv | head -n 1); \
