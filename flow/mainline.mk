@@ -62,3 +62,19 @@ $(MAIN_DIR)/synth/inputs.sha256: flow-force
 	$(call content_stamp,$(MAIN_RTL) $(MAIN_INCLUDES) $(FLOW_SDC) tools/synth.tcl)
 
 include tools/mainline.mk
+
+# Baseline of revision B: area of the main line's synthesis by unit and kind,
+# and workload power by unit and class from a sign-off run of release 1.2
+# (POWER_RUN, its routed netlist in POWER_NETLIST). The tables in the plan
+# come from these two rules.
+POWER_RUN ?= build/signoff/pamlico_tx_eco2
+POWER_NETLIST ?= $(ECO2_DIR)/final/pamlico_tx.v
+
+.PHONY: main-power
+main-area: $(MAIN_SYNTH)
+	python3 scripts/area_kinds.py $(MAIN_SYNTH) --liberty $(CONE_LIBERTY) --output $(MAIN_DIR)/area_kinds.rst
+
+main-power:
+	python3 scripts/power_by_unit.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) --liberty $(CONE_LIBERTY) \
+	  --total $$(python3 -c "import json; print(json.load(open('$(POWER_RUN)/report.json'))['figures']['power_mw'])") \
+	  --output $(MAIN_DIR)/power_by_unit.rst
