@@ -22,3 +22,13 @@ $(MAIN_SYNTH): $(MAIN_DIR)/synth/inputs.sha256
 	$(GATESYN) tools/synth.tcl $(MAIN_DIR)/synth $(MAIN_RTL) > $(MAIN_DIR)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(MAIN_DIR)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040" $(MAIN_DIR)/synth/synth.log
+
+# Revision B's way to keep the multipliers' mapping, tried once: the
+# transform and its lanes built apart (tools/synth_apart.tcl) and read into
+# the chip's synthesis, in two copies of rtl/ that differ in VERSION alone,
+# against the plain synthesis; cone compare of each pair. A failing compare
+# is the trial's result; only an error stops make.
+mapping-trial:
+	bash tools/mapping_trial.sh . rtl constraints/units $(MAPPING_DIR) > $(MAPPING_DIR).log 2>&1 \
+	  || { tail -n 20 $(MAPPING_DIR).log; exit 1; }
+	cat $(MAPPING_DIR)/units.txt $(MAPPING_DIR)/cone-summary.txt
