@@ -15,6 +15,16 @@ to 22 come from reading release 1.2 as landed, whose equivalence row blamed
 the sign-off command, and the plan to sign it off, against the requirements,
 the release 1.2 scripts and records, and the synthesis tool's notes on
 building like an earlier run.
+Findings 23 to 27 come from reading the plan for the main line at the
+release 1.2 function and for revision B against the requirements, the make
+rules, the flow settings, the benches and the sign-off command's notes on
+the lock. The same reading found that the upper band's macro stack needs
+about 1,575 um of core height against 1,928 um today, so the cell area keeps
+setting the height and 54% stays reachable, that three products per complex
+multiply keep one complex product per lane per cycle with room for one
+pre-adder stage in the 10-cycle read to write-back, that the cycle and
+memory-test budgets (4,199 and 10,271 cycles) and the memory test's drop
+leave room, and that the IDCODE version field has free values.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +267,58 @@ building like an earlier run.
        equal to the rebuilt release 1.1 netlist; a later ECO uses the latest
        synthesis whose cones the layout holds.
      - ``make choices-1.1``, part of ``make signoff`` and CI
+   * - 23
+     - Release 1.0 synthesized ``rtl/*.sv`` with ``rtl`` as its include
+       folder, and every released synthesis took the sustained-set header
+       from ``rtl/``. Once ``rtl/`` holds the release 1.2 function, release
+       1.0 reads the wrong sources or reads them by another path, its DEF
+       misses its manifest and make signoff stops at the release 1.1 start
+       check.
+     - high
+     - Each released synthesis runs from its own build folder whose ``rtl/``
+       is a copy of ``releases/1.0/rtl``; the release 1.0 netlist is shown
+       equal byte for byte before the move lands.
+     - ``make release-rebuild`` (release 1.0 synthesis hash, the start checks
+       of releases 1.1 and 1.2, the 1.1 re-run identity), recorded as run
+       release-rebuild
+   * - 24
+     - The released rules also read shared flow files (settings with fixed
+       build paths, floorplan, grid, scan and spare scripts, the synthesis
+       script). Revision B's outline, chains, spares and multiplier build
+       would edit them, and the released DEFs would miss their manifests.
+     - high
+     - ``releases/inputs.sha256`` lists every input of the released rules
+       with its SHA-256 and is checked in CI; revision B writes what differs
+       under new names and in its own build folders.
+     - ``make release-inputs`` and ``make test-release-inputs`` (CI), seen
+       failing on a changed input
+   * - 25
+     - Locking ``tb/`` with its unit benches would freeze benches that drive
+       the internal ports of exactly the units that revision B changes,
+       while the run list in design.json stayed unlocked, so a dropped run
+       would weaken the bench unseen.
+     - high
+     - Only the top bench, which sees the pins, and its run list
+       (``tb/bench.json``) are meant for the lock; CI compares the run list
+       with design.json. The unit benches move to ``tests/unit``.
+     - ``make bench-list`` and ``make test-bench-list`` (CI), seen failing
+       on a dropped run; ``make bench`` on the main line's configuration
+   * - 26
+     - One lock folder serves every commit. Moving the RTL lock to a new
+       path would fail the landing before the switch and every earlier
+       commit after it, including the release commits.
+     - medium
+     - The lock holds the limits alone (the released sources are covered by
+       the input check and the manifests); releases are rebuilt and signed
+       again from the main line, and the release history says so.
+     - lock in ``make bench`` and ``make bench-1.0``; the rebuild chain
+   * - 27
+     - A die for every set of candidate changes is a comparison study, and
+       trial RTL with cycle, timing and power figures for ten candidates
+       does not fit beside the move and a three-release rebuild.
+     - medium
+     - The plan gives the baseline, the chosen changes with their estimates
+       and one target die and power; trials only for the transform, the
+       mapper and out_copy, in one run record; smaller items by reading.
+     - Implementation plan, Revision B area plan; run record
+       revision-b-trials

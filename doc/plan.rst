@@ -257,3 +257,231 @@ at the DAC pads (scan_out[7:0] on dac_data[7:0]), so they run with the data
 flow from west to east and stay clear of the notch. The TAP's flops are kept
 off the chains so that the TAP works in scan mode. Clock gates are
 sg13g2_slgcp_1 behind a wrapper, with the test input on scan_en.
+
+Revision B area plan
+--------------------
+
+Revision B is the same die made smaller. It keeps the function, pins, pads,
+clocks, modes, memories and test of release 1.2, every budget of the
+specification (at most 4,800 cycles a symbol with the sustained set, the
+memory test under 20,000 cycles, 115 MHz at the slow corner) and the data
+flow of the floorplan, and it comes from a fresh synthesis of the main line.
+This section sets its targets from a measured baseline.
+
+Baseline
+~~~~~~~~
+
+The main line's synthesis (``make main-synth``, the synthesis script as it
+stands) gives 67,145 cells, 7,653 registers and 927,154 um2 of standard
+cells, and is equal byte for byte to the fresh synthesis of the release 1.2
+copy. The table splits its area by unit and by kind. Each cell has one kind,
+taken in this order: macros and pads, the cells of the memory-test collars,
+clock gates, registers, ROM logic (the case tables of the twiddle and window
+ROMs), multipliers and adders (the cones of the 108 product registers of the
+transform, plus every XOR and XNOR cell elsewhere), mux cells, and other
+logic. Synthesis builds most selects from AND-OR cells, so they fall under
+other logic (9,650 cells, 102,821 um2).
+
+.. made by scripts/area_kinds.py (make main-area) from build/main/synth/pamlico_tx.v
+
+============================  =========  ============  ======================  =========  ============  ===========  ===========  ===============  =========
+Unit                          Registers  Multiplexers  Multipliers and adders  ROM logic  BIST collars  Clock gates  Other logic  Macros and pads      Total
+============================  =========  ============  ======================  =========  ============  ===========  ===========  ===============  =========
+``pads``                                                                                                                                  964,800    964,800
+``u_fft_ram0 to u_fft_ram3``                                                                                                              602,601    602,601
+``u_ob_ram0 to u_ob_ram2``                                                                                                                451,950    451,950
+``u_fft``                       111,420            54                 153,950     31,481                                 100,031                     396,937
+``u_mapper``                     69,577            20                  12,773                                             93,398                     175,768
+``u_tc_ram``                                                                                                                              150,650    150,650
+``u_tm_ram``                                                                                                                              150,102    150,102
+``u_ci_ram0 to u_ci_ram1``                                                                                                                141,700    141,700
+``u_out_copy``                   49,256                                 2,700                                             52,750                     104,705
+``u_out_reader``                 24,445                                 6,982      7,503                                  26,113                      65,043
+``u_mbist``                       1,715                                   189                   52,660                     1,446                      56,009
+``u_chan_intlv``                 22,829                                   929                                             16,955                      40,713
+``u_turbo_enc``                  23,907                                 1,510                                             14,112                      39,528
+``u_mac_rx``                      8,622                                   334                                              6,618                      15,574
+``u_reg_file``                    7,936                                 1,103                                              5,296                      14,335
+``u_spi_target``                  4,899                                   116                                              2,804                       7,819
+``u_jtag_tap``                    4,850            20                      29                                              1,789                       6,687
+``u_scrambler``                   1,960                                   435                                                952                       3,347
+``u_clock_div3``                    147            20                                                                          7                         174
+``u_reset_core``                     98            20                                                                         15                         132
+``u_reset_sample``                   98            20                                                                                                    118
+``u_reset_mac``                      98            20                                                                                                    118
+``u_core``                           49                                                                                        9                          58
+``u_ob_clock_mux``                                 20                                                                         33                          53
+``u_ram_clock_gate``                                                                                             31            5                          36
+Total                           331,905           194                 181,050     38,984        52,660           31      322,331        2,461,803  3,388,958
+============================  =========  ============  ======================  =========  ============  ===========  ===========  ===============  =========
+
+The three complex multipliers' cones alone are 128,549 um2, 14% of the
+standard cells, and each lane holds its own copy of the twiddle ROM (about
+10,500 um2 each). Only 8.8% of the registers sit behind a clock gate, and
+all of those are the collars' capture registers.
+
+The scan swap grows the flops from 374,817 to 484,946 um2 (110,129 um2,
+counted cell by cell from the release 1.0 synthesis and placed netlists):
+7,495 flops become sdfrbpq_1 (+14.52 um2 each), 56 become sdfrbpq_2 (+21.77),
+the 98 TAP flops stay as they are, and four lockup latches are added. The
+outline of release 1.0 took 111,027 um2, every flop counted as a swapped
+``_1`` flop.
+
+Workload power comes from the power step of run release-1.2-ref (81.74 mW at
+the typical corner). The clock network is every cell whose output carries a
+clock by the timer's propagation, with the switching of the nets it drives,
+and each flop keeps its own internal clock power.
+
+.. made by scripts/power_by_unit.py (make main-power) from the power step of run release-1.2-ref
+
+============================  =============  =========  =====  ======  ======  ======  ======
+Unit                          Clock network  Registers  Logic  Macros    Pads   Total   Share
+============================  =============  =========  =====  ======  ======  ======  ======
+``pads``                                                0.000          23.970  23.970   29.3%
+``u_fft``                             4.490     11.349  3.127                  18.966   23.2%
+``u_mapper``                          2.558      6.159  0.151                   8.868   10.8%
+``u_fft_ram0 to u_fft_ram3``                            0.000   6.551           6.551    8.0%
+``u_out_copy``                        1.731      4.272  0.378                   6.381    7.8%
+``u_chan_intlv``                      1.121      2.064  0.042                   3.227    3.9%
+``u_turbo_enc``                       0.732      2.258  0.096                   3.086    3.8%
+``u_out_reader``                      0.740      1.606  0.331                   2.677    3.3%
+``u_mbist``                           0.540      1.298  0.026                   1.863    2.3%
+``u_ob_ram0 to u_ob_ram2``                              0.000   1.453           1.453    1.8%
+``u_tc_ram``                                            0.000   1.118           1.118    1.4%
+``u_reg_file``                        0.276      0.751  0.011                   1.037    1.3%
+``u_mac_rx``                          0.179      0.529  0.011                   0.719    0.9%
+``u_spi_target``                      0.135      0.440  0.005                   0.580    0.7%
+``u_ob_clock_mux``                    0.389             0.000                   0.389    0.5%
+``u_ci_ram0 to u_ci_ram1``                              0.000   0.335           0.335    0.4%
+``u_scrambler``                       0.060      0.175  0.003                   0.238    0.3%
+``u_tm_ram``                                            0.000   0.216           0.216    0.3%
+``u_clock_div3``                      0.002      0.028  0.000                   0.030    0.0%
+``u_reset_core``                                 0.010  0.000                   0.010    0.0%
+``u_reset_sample``                    0.000      0.007  0.000                   0.007    0.0%
+``u_ram_clock_gate``                  0.005             0.000                   0.005    0.0%
+``u_core``                                       0.005  0.000                   0.005    0.0%
+``u_reset_mac``                                  0.003  0.000                   0.003    0.0%
+``without neighbours``                           0.000  0.000                   0.000    0.0%
+``u_jtag_tap``                        0.000      0.000  0.000                   0.000    0.0%
+Total                                12.959     30.952  4.181   9.674  23.970  81.735  100.0%
+============================  =============  =========  =====  ======  ======  ======  ======
+
+=============  =========  ========  =========  =======  ======  ======
+Class          Instances  Internal  Switching  Leakage   Total   Share
+=============  =========  ========  =========  =======  ======  ======
+Clock network      1,420     5.567      7.391    0.001  12.959   15.9%
+Registers          7,759    30.322      0.625    0.005  30.952   37.9%
+Logic            156,285     1.204      2.968    0.009   4.181    5.1%
+Macros                11     9.646      0.025    0.003   9.674   11.8%
+Pads                 374     2.871     21.099    0.000  23.970   29.3%
+Total            165,849    49.610     32.108    0.018  81.735  100.0%
+=============  =========  ========  =========  =======  ======  ======
+
+Registers take 38% of the power, and nearly all of it is their own clock
+power: a clk_core flop whose output never toggles in the workload still takes
+4.94 uW. The pads take 29% and are set by the board.
+
+Changes chosen
+~~~~~~~~~~~~~~
+
+The three largest units were tried in synthesis (record revision-b-trials);
+the rest is estimated by reading the RTL and the workload activity. Savings
+are standard-cell area after synthesis, before the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Saving (um2)
+     - Basis
+   * - Bit count summed as a tree of pairs
+     - u_mapper
+     - 13,573
+     - trial, count time and cycles unchanged
+   * - Three products per complex multiply, twiddle sums formed by adders
+       behind the table, a + b in a register stage of its own
+     - u_fft
+     - 8,913
+     - trial 3, read to write-back still 9 cycles
+   * - One port A register for each source, steered after the register
+     - u_out_copy
+     - 2,674
+     - trial, 38 flops
+   * - Collars compare the units' own read registers instead of their
+       capture copies on the 352 clk_core bits
+     - u_mbist
+     - 17,522
+     - reading: 352 flops and 9 clock gates
+   * - One window product from (n - p) x wup + 32767 x p, output-buffer
+       select ahead of rdata
+     - u_out_reader
+     - 12,870
+     - reading, to about 30%
+   * - Three-entry output queue, if the schedule model confirms it
+     - u_chan_intlv
+     - 3,560
+     - reading: 51 flops and a quarter of the queue's selects
+   * - Total
+     -
+     - 59,112
+     -
+
+The plan's first form of the transform change, with the twiddle sums stored
+in the table, doubled each lane's table word and made the transform 11,257
+um2 larger (trial 2), so the sums are formed by two 15-bit adders instead.
+The turbo encoder gives nothing back: a three-entry queue would cut it to
+three couples in four cycles, which the sustained set's margins do not
+allow. Together the changes remove about 408 flops (the transform gains 96).
+
+For power we take three changes: the collars' clock gated by the test's
+active state (their 209 ungated registers take 1.03 mW while the test is
+idle, about 1.0 mW saved), WEN and REN held low on an idle macro port (the
+wrappers hold REN at the inverse of WEN, a state the memories' Liberty
+charges on every clock edge, 0.69 mW), and each lane's twiddle cleared in the
+passes that do not use its product (lane 2 in three passes, every lane in
+the last one, 0.46 mW). The flops removed above save about 0.2 mW more.
+Clock gates on the 3,944 enable flops of clk_core (17.41 mW) would give
+about 1.7 mW for every 10% of cycles with the enable low, but the enables'
+duty has not been measured, so no saving is counted for them.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (main line)
+     - Revision B target
+   * - Standard cells after synthesis
+     - 927,154 um2
+     - 868,000 um2
+   * - Standard cells after placement with scan, by the outline formula
+       (synthesis, scan swap, 2% for repair)
+     - 1,058,000 um2
+     - 992,000 um2
+   * - Die at 54% utilization
+     - 2,990.40 x 2,668.68 um (7.98 mm2)
+     - 2,990.40 x 2,596.86 um (7.77 mm2)
+   * - Workload power, typical corner
+     - 81.74 mW
+     - 79.4 mW
+
+Revision B's scan swap is 110,129 um2 less 14.52 um2 for each of the 408
+flops removed, 104,205 um2, so its placed cells are (868,000 + 104,205) x
+1.02 = 991,649 um2. With the width fixed at 2,250.24 um by the bottom band of
+two-port macros, and the macros, halos and notch as in release 1.0, the core
+height is
+
+.. code-block:: text
+
+    (991,649 / 0.54 + 1,900,540) / (2,250.24 x (1 - 0.30 x 0.35)) = 1,855.5 um
+
+which rounds up to 491 rows, 1,855.98 um, 19 rows fewer than release 1.0,
+and a die of 2,990.40 by 2,596.86 um. The width cannot shrink, because the
+bottom band sets it, so the die shrinks in height only, by 71.82 um. The cell area keeps setting that
+height. The upper band's macro stack needs about 1,575 um of core height
+(design review, Main line at the 1.2 function, and revision B), which the
+cells would reach only below about 687,000 um2 of placed cells, 31% less
+than revision B's target.

@@ -60,7 +60,9 @@ DEF and database equal runs/handoff-1.2.rst. ``releases/inputs.sha256``
 lists every input that the released rules read with its SHA-256, and
 ``make release-inputs`` (in CI) fails when one of them changes or a file
 appears unlisted in ``releases/1.0`` or ``eco/``. Later work writes what
-differs under new names and in its own build folders.
+differs under new names and in its own build folders. The chain passed on a
+clean clone of commit 94f3a61, after the sources moved and before ``rtl/``
+became the main line (run release-rebuild, record main-line).
 
 Release 1.0
 -----------

@@ -70,7 +70,10 @@ include tools/mainline.mk
 POWER_RUN ?= build/signoff/pamlico_tx_eco2
 POWER_NETLIST ?= $(ECO2_DIR)/final/pamlico_tx.v
 
-.PHONY: main-power
+.PHONY: main-power mapping-trial
+
+# the trial of building the transform apart (tools/mainline.mk)
+MAPPING_DIR := $(MAIN_DIR)/mapping
 main-area: $(MAIN_SYNTH)
 	python3 scripts/area_kinds.py $(MAIN_SYNTH) --liberty $(CONE_LIBERTY) --output $(MAIN_DIR)/area_kinds.rst
 

@@ -28,3 +28,6 @@ eco2-trial,final,0.373,0.00,0.096,0,0,2658377,"release 1.2 metal-only ECO on the
 release-1.2,final,0.373,0.00,0.096,0,0,2658377,"clean clone of a301460: releases 1.0 and 1.1 rebuilt equal to their manifests, 1.2 DEF equal to eco2-trial; make signoff SIGNOFF OPEN (29 passed, equiv open as tool:), every own check passed; signoff run --release SIGNOFF FAIL on equiv alone"
 reference-try-1.2,final,0.373,0.00,0.096,0,0,2658377,"working build of the release 1.2 layout: reference built like the release 1.1 synthesis (221 of 225 operators followed) and three trials (choices carried: 225 of 225; release 1.0 choices: 206 of 225; transform kept in place: 80 of 226); signoff --only equiv on each: the same 72 registers of FFT lanes 0 and 1 undecided (647 to 670 s); gatesim on the reference passed; cone check failed on all"
 release-1.2-ref,final,0.373,0.00,0.096,0,0,2658377,"clean clone of 47ec38f: releases 1.0 and 1.1 rebuilt equal to their manifests, 1.2 DEF and database equal to release-1.2, GDS equal by shapes; release 1.1 synthesis re-run equal byte for byte; make signoff SIGNOFF OPEN (29 passed, equiv: the same 72 registers undecided), every own check passed, cone check failed on the reference as on the fresh synthesis; signoff run --release SIGNOFF FAIL on equiv alone (30 passed)"
+release-rebuild,final,,,,,,,"clean clone of 94f3a61 (release sources moved to releases/1.0, before rtl/ changed): make release-rebuild PASS in 16 min 41 s; 1.0 synthesis equal to the one before the move (735307c6), 1.0 and 1.1 DEF and database equal to their manifests, 1.1 re-run equal byte for byte, 1.2 DEF and database equal to runs/handoff-1.2.rst, GDS equal by shapes; make release-inputs passed, and failed on a changed constraints/func.sdc"
+function-b,,,,,,,,"main line (release 1.2 function in rtl/), signoff/pamlico_tx_b.toml: lock, design, bench, coverage (98.2% lines, 97.3% branches) and mutants (30 of 30, control 19 of 20) passed in 6 min 15 s; the bench given release 1.1's identity fails at the IDCODE and VERSION reads alone"
+revision-b-trials,synthesis,,,,,,3388958,"trial syntheses of the main line: transform with three products (sums in the table +11,257 um2, sums by adders -8,913 um2 in u_fft), mapper bit count as a tree (-13,573 um2), out_copy port A per source (-2,674 um2); symbol_cycles 4,199 in each; transform built apart and held keeps all three lanes' cones through a change of VERSION, 104 border registers still differ"

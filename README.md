@@ -26,6 +26,13 @@ like the release 1.1 synthesis, is SIGNOFF OPEN on the equivalence check
 alone (Status, below). The [release history](doc/releases.rst) gives every
 release, what it changed and why, and how to rebuild it.
 
+**The main line** in `rtl/` and `tb/` is the release 1.2 function as plain
+RTL, with its testbench; the released sources are frozen in `releases/1.0/`
+and the ECO patches in `eco/`, and every release is rebuilt from them. The
+next product is revision B, the same die made smaller, whose area and power
+plan (baseline, chosen changes, targets) is in the
+[implementation plan](doc/plan.rst), section Revision B area plan.
+
 ## Targets and results
 
 Every figure comes from run release-1.2-ref, the whole sign-off and the own
@@ -69,8 +76,27 @@ diodes, DRC and LVS. Its equivalence reference is built like the release
 1.1 synthesis, whose re-run `make signoff` checks equal to it byte for byte.
 Releases 1.0 and 1.1 can no longer be confused with
 1.2, since the 1.2 bench passes on the 1.2 netlists in the sign-off run.
-**RTL freeze** is at commit 76748e1, and `rtl/` is locked; the release 1.1
-and 1.2 changes are patches in `eco/` and `eco/1.2/`.
+**RTL freeze** of release 1.0 is at commit 76748e1; its sources are kept
+unchanged in `releases/1.0/`, and the release 1.1 and 1.2 changes are
+patches in `eco/` and `eco/1.2/`. The lock holds the limits alone.
+
+**Main line (closed).** `rtl/` equals the release 1.2 copy that make builds
+(`make check-main-rtl`, CI), and the main line's synthesis equals the fresh
+synthesis of that copy byte for byte. Before `rtl/` changed, the rebuild
+chain ran on a clean clone of 94f3a61 and found the release 1.0 synthesis
+equal to the one built before the move, the 1.0, 1.1 and 1.2 databases
+equal to their manifests, the release 1.1 re-run equal byte for byte and the
+1.2 GDS equal by shapes (run release-rebuild,
+[runs/main-line.rst](runs/main-line.rst)). The 230 inputs of the released
+rules are checked by their SHA-256 in CI. On the main line's configuration
+(`signoff/pamlico_tx_b.toml`) lock, design and bench pass, and coverage
+(98.2% and 97.3%) and mutants (100% and 95%) pass (run function-b, commit
+8e1f712). The bench takes its expected IDCODE and VERSION from design.json
+and fails at those reads alone when given release 1.1's values (CI).
+Revision B's area plan is written: targets 868,000 um2 of standard cells
+after synthesis (927,154 today), a die of 2,990.40 by 2,596.86 um at 54%,
+and 79.4 mW of workload power, from three trial syntheses (record
+[revision-b-trials](runs/revision-b-trials.rst)) and estimates by reading.
 
 **Open.** Release 1.2 is SIGNOFF OPEN, not signed off. The sign-off
 command's equivalence check leaves the products of FFT multiplier lanes 0
@@ -87,6 +113,14 @@ netlist-delta-1.2` stands in: the 1.2 netlist is the signed-off 1.1 netlist
 but for 11 pins on the 13 ECO nets, and no transform register's cone reaches
 them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref)
 fails on that item alone, since a release allows nothing open.
+
+Open on the main line: building the transform apart and holding it keeps
+all three multiplier lanes' cones through a change of VERSION, but the
+cone check of the whole transform still fails on 104 registers whose cones
+leave the transform (`make mapping-trial`); revision B must register those
+inputs at the transform's border. Three unit benches do not pass from a
+clean checkout (fec and out lack their vector generators, mac_rx fails its
+reset runs; tests/unit/README.rst).
 
 Known weaknesses:
 
@@ -114,7 +148,8 @@ Known weaknesses:
 - Releases 1.0 and 1.1 read the same IDCODE and VERSION; a die that reads
   version field 1 is handled as release 1.1 (integration notes).
 - The release 1.0 bench read rst_n and mac_ready in the same instant; the
-  patched benches read them 1 ps later, and `tb/` keeps the released bench.
+  patched benches read them 1 ps later, and `releases/1.0/tb/` keeps the
+  released bench.
 - A range assertion in fft.sv fires at the first clock edge of a simulation
   whose registers start at random values.
 - DRC and LVS treat the pad cells and SRAM macros as black boxes, and the
@@ -131,15 +166,18 @@ Known weaknesses:
 
 The landing check is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the reference model and schedule model, a regeneration check of
-the test cases, the sign-off command's lock, design, bench, coverage and
-mutant checks on the RTL, its lock, design and bench checks on the release
-1.1 and 1.2 patched copies, the start proof, the flow through placement with
-the floorplan check, the equivalence of the placed netlist with the RTL, the
-early sign-off checks, the re-run of the release 1.1 synthesis with its
-identity check, the cone check's failing run on the fresh 1.2 synthesis, and
-the tests of the project's own checks (pad table, manifest, both start
-checks, the release table of the test description, the netlist delta, the
-cone check and the GDS shape comparison).
+the test cases, the check of the released inputs and its test, the main
+line's RTL against the release 1.2 copy, the sign-off command's lock, design
+and bench checks on the main line, the run-list comparison and the bench
+given release 1.1's identity (each with its failing test), lock, design,
+bench, coverage and mutants on the release 1.0 RTL, lock, design and bench on
+the release 1.1 and 1.2 patched copies, the start proof, the flow through
+placement with the floorplan check, the equivalence of the placed netlist
+with the RTL, the early sign-off checks, the re-run of the release 1.1
+synthesis with its identity check, the cone check's failing run on the fresh
+1.2 synthesis, and the tests of the project's own checks (pad table,
+manifest, both start checks, the release table of the test description, the
+netlist delta, the cone check and the GDS shape comparison).
 
 | Target | What it does |
 |---|---|
@@ -150,7 +188,13 @@ cone check and the GDS shape comparison).
 | `make compare-gds-1.2 GDS_BEFORE=path` | the release 1.2 GDS against an earlier build, by shapes |
 | `make own-checks-1.2` | scan chains, scan flush and pattern, BIST through the TAP, power-up from 12 random starts, four-state, skew, TopMetal2 spacing and BIST drop on the release 1.2 netlist; the power-up failure of release 1.0 with the release 1.1 bench; the release 1.2 bench failing on the release 1.1 netlist; the netlist delta |
 | `make handoff-1.2 RUN=name` | the hand-off views, pad table and manifest of release 1.2 under `build/handoff-1.2/` |
-| `make bench`, `make bench-1.1`, `make bench-1.2` | the top-level testbench through the sign-off command, on the frozen RTL and on the release 1.1 and 1.2 copies |
+| `make bench`, `make signoff-function` | the main line: lock, design and bench, and with coverage and mutants (`build/signoff/function-b`) |
+| `make bench-1.0`, `make bench-1.1`, `make bench-1.2` | the top-level testbench through the sign-off command, on the frozen RTL and on the release 1.1 and 1.2 copies |
+| `make release-rebuild` | the released layouts rebuilt and compared with their manifests, without the sign-off (`GDS_BEFORE=path` adds the 1.2 GDS shape compare) |
+| `make release-inputs`, `make release-inputs-list` | the inputs of the released rules against `releases/inputs.sha256`, and the list written again |
+| `make main-synth`, `make main-area`, `make main-power` | the main line's synthesis, its area by unit and kind, and workload power by unit and class from a release 1.2 sign-off run (`POWER_RUN=`) |
+| `make test-bench-identity`, `make bench-list` | the main line's bench given release 1.1's IDCODE and VERSION, which must fail at those reads alone; the run list against design.json |
+| `make unit-benches`, `make mapping-trial` | the unit testbenches in `tests/unit/`; the trial of building the transform apart |
 | `make signoff-1.1`, `make signoff-1.0` | the sign-off of release 1.1 or 1.0 alone, as recorded for those releases |
 | `make prove-tap-start`, `make prove-mutant` | the start proof of release 1.1 and the proof that the surviving mutant changes no output |
 
@@ -174,5 +218,5 @@ SG13G2 PDK under `$PDK_ROOT`.
 [integration notes](doc/integration.rst), [pad table](doc/pads.rst),
 [test](doc/test.rst), [scan chains](doc/scan_chains.rst),
 [design review](doc/design_review.rst),
-[release history](doc/releases.rst), the [run records](runs/) and the
-[testbench](tb/README.rst).
+[release history](doc/releases.rst), the [run records](runs/), the
+[testbench](tb/README.rst) and the [unit testbenches](tests/unit/README.rst).
