@@ -274,7 +274,42 @@ Baseline
 The main line's synthesis (``make main-synth``, the synthesis script as it
 stands) gives 67,145 cells, 7,653 registers and 927,154 um2 of standard
 cells, and is equal byte for byte to the fresh synthesis of the release 1.2
-copy. The table splits its area by unit and by kind. Each cell has one kind,
+copy. Its cells and flops by unit:
+
+.. made by scripts/area_by_unit.py (make area-by-unit AREA_NETLIST=build/main/synth/pamlico_tx.v)
+
+============================  ======  =====  ===============  ==========  ======
+Unit                           Cells  Flops  Macros and pads  Area (um2)   Share
+============================  ======  =====  ===============  ==========  ======
+``pads``                          67      0               67     964,800   28.5%
+``u_fft_ram0 to u_fft_ram3``       4      0                4     602,601   17.8%
+``u_ob_ram0 to u_ob_ram2``         3      0                3     451,950   13.3%
+``u_fft``                     32,723  2,273                0     396,937   11.7%
+``u_mapper``                  12,856  1,419                0     175,768    5.2%
+``u_tc_ram``                       1      0                1     150,650    4.4%
+``u_tm_ram``                       1      0                1     150,102    4.4%
+``u_ci_ram0 to u_ci_ram1``         2      0                2     141,700    4.2%
+``u_out_copy``                 7,131  1,005                0     104,705    3.1%
+``u_out_reader``               4,879    499                0      65,043    1.9%
+``u_mbist``                    2,024    916                0      56,009    1.7%
+``u_chan_intlv``               2,473    466                0      40,713    1.2%
+``u_turbo_enc``                2,236    488                0      39,528    1.2%
+``u_mac_rx``                     957    176                0      15,574    0.5%
+``u_reg_file``                   825    162                0      14,335    0.4%
+``u_spi_target``                 441    100                0       7,819    0.2%
+``u_jtag_tap``                   314     99                0       6,687    0.2%
+``u_scrambler``                  185     40                0       3,347    0.1%
+``u_clock_div3``                   5      3                0         174    0.0%
+``u_reset_core``                   4      2                0         132    0.0%
+``u_reset_sample``                 3      2                0         118    0.0%
+``u_reset_mac``                    3      2                0         118    0.0%
+``u_core``                         2      1                0          58    0.0%
+``u_ob_clock_mux``                 4      0                0          53    0.0%
+``u_ram_clock_gate``               2      0                0          36    0.0%
+Total                         67,145  7,653               78   3,388,958  100.0%
+============================  ======  =====  ===============  ==========  ======
+
+The next table splits the area by unit and by kind. Each cell has one kind,
 taken in this order: macros and pads, the cells of the memory-test collars,
 clock gates, registers, ROM logic (the case tables of the twiddle and window
 ROMs), multipliers and adders (the cones of the 108 product registers of the
@@ -431,16 +466,25 @@ The plan's first form of the transform change, with the twiddle sums stored
 in the table, doubled each lane's table word and made the transform 11,257
 um2 larger (trial 2), so the sums are formed by two 15-bit adders instead.
 The turbo encoder gives nothing back: a three-entry queue would cut it to
-three couples in four cycles, which the sustained set's margins do not
-allow. Together the changes remove about 408 flops (the transform gains 96).
+three couples in four cycles, which the sustained set's margins of 7.9% and
+6.0% are unlikely to absorb (not modelled). Together the changes remove about 408 flops (the transform gains 96).
 
-For power we take three changes: the collars' clock gated by the test's
-active state (their 209 ungated registers take 1.03 mW while the test is
-idle, about 1.0 mW saved), WEN and REN held low on an idle macro port (the
-wrappers hold REN at the inverse of WEN, a state the memories' Liberty
-charges on every clock edge, 0.69 mW), and each lane's twiddle cleared in the
-passes that do not use its product (lane 2 in three passes, every lane in
-the last one, 0.46 mW). The flops removed above save about 0.2 mW more.
+For power we read three things. Clock gates cover 8.8% of the flops, all of
+them the collars' capture registers, and no functional flop is gated. The
+memories' selects are access strobes and do not stay asserted while a unit
+is idle (the workload holds them high 1.4% to 18.8% of the time), but the
+wrappers hold REN at the inverse of WEN, so an idle port sits in a state
+that the memories' Liberty charges on every clock edge. The multipliers'
+operands are selects of the butterfly words that are never held, and the
+twiddle registers load every cycle, so lane 2 toggles more than lanes 0 and
+1 although its product is used in fewer passes. We take three changes from
+this: the collars' clock gated by the test's active state (their 209
+ungated registers take 1.03 mW while the test is idle, about 1.0 mW saved),
+WEN and REN held low on an idle macro port (0.69 mW), and each lane's
+twiddle cleared in the passes that do not use its product (lane 2 in three
+passes, every lane in the last one, 0.46 mW of the multipliers' 1.32 mW);
+clearing the twiddle keeps gates off the multiplier path, which is the
+latest path of the synthesis. The flops removed above save about 0.2 mW more.
 Clock gates on the 3,944 enable flops of clk_core (17.41 mW) would give
 about 1.7 mW for every 10% of cycles with the enable low, but the enables'
 duty has not been measured, so no saving is counted for them.
@@ -480,8 +524,8 @@ height is
 
 which rounds up to 491 rows, 1,855.98 um, 19 rows fewer than release 1.0,
 and a die of 2,990.40 by 2,596.86 um. The width cannot shrink, because the
-bottom band sets it, so the die shrinks in height only, by 71.82 um. The cell area keeps setting that
-height. The upper band's macro stack needs about 1,575 um of core height
-(design review, Main line at the 1.2 function, and revision B), which the
+bottom band sets it, so the die shrinks in height only, by 71.82 um. The
+cell area keeps setting that height. The upper band's macro stack needs
+about 1,575 um of core height (design review, findings 23 to 27), which the
 cells would reach only below about 687,000 um2 of placed cells, 31% less
 than revision B's target.
