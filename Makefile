@@ -42,7 +42,7 @@ signoff-function:
 
 # what every landing runs
 ci: model check-cases release-inputs test-release-inputs check-main-rtl bench bench-list test-bench-list \
-  test-bench-errors test-bench-identity signoff-function-1.0 bench-1.1 bench-1.2 \
+  test-bench-errors test-bench-identity unit-benches signoff-function-1.0 bench-1.1 bench-1.2 \
   prove-tap-start test-prove-tap-start place check-floorplan test-floorplan-check equivalence \
   test-equivalence early test-pad-table test-handoff-manifest test-start-check test-start-check-1.2 \
   test-doc-release test-netlist-delta test-cone-compare choices-1.1 test-cone-check-1.2 test-gds-shapes

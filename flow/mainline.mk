@@ -45,14 +45,16 @@ test-bench-identity:
 test-bench-errors:
 	python3 tests/test_bench_errors.py
 
-# the unit testbenches, which drive the units' own ports; the transform's
-# bench reads its vectors from build/fft/vectors, written from the model
+# the unit testbenches, which drive the units' own ports; the transform,
+# coding and output benches read vectors written from the model
 UNIT_BENCHES := $(sort $(basename $(notdir $(wildcard tests/unit/*_tb.f))))
 UNIT_DIR := $(MAIN_DIR)/unit
 
 .PHONY: unit-vectors
 unit-vectors:
 	python3 tests/unit/fft_vectors.py --out build/fft/vectors
+	python3 tests/unit/fec_vectors.py --out build/fec
+	python3 tests/unit/out_vectors.py --out build/out --seed 12
 
 # Fresh synthesis of the main line with the synthesis script as it stands,
 # the baseline of revision B's area plan

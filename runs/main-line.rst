@@ -123,10 +123,22 @@ These are the figures of the release 1.2 copy in run release-1.2-ref.
 Unit testbenches
 ----------------
 
-The unit benches moved to ``tests/unit/``. ``make unit-benches`` passes
-five of eight: fft (vectors written from the model by
-``tests/unit/fft_vectors.py``, six symbols bit-exact), jtag_tap, mapper,
-mbist and spi_reg. fec and out read vector files that no committed script
-writes, and mac_rx fails its reset runs ("reset at word 1: 1 refused"). The
-out bench's file list lacked ``clock_mux.sv`` and the cell models and was
-mended in the move. These three benches stay open.
+The unit benches moved to ``tests/unit/``, and ``make unit-benches`` (in CI,
+about 6 s) passes all eight after three generators write their vectors from
+the model: fec (9,468 ci words over every block size, both rates and every
+ROBO mode, with six frames cut by a datapath reset), fft (six symbols
+bit-exact), jtag_tap, mac_rx, mapper, mbist, out (30 symbols with the six
+kinds of reset) and spi_reg. At the move three of them could not pass from
+a clean checkout. fec and out read vector files that no committed script
+wrote (``tests/unit/fec_vectors.py`` and ``out_vectors.py`` now write them),
+and out's file list lacked ``clock_mux.sv`` and the cell models. mac_rx
+failed its datapath reset runs because the last frame of each run, map 2 at
+9,601 bits, lies outside the sustained set (4,900 bits for 16-octet blocks
+at rate 16/21 and GI 417), so mac_rx refused it at its first word as the
+specification asks; the bench was wrong and now sends map 0. The release
+1.0 ``mac_rx.sv`` fails those runs the same way. Each new check was seen to
+fail: fec on one changed expected bit and on a wrong circulation-table entry
+in a copy of ``turbo_enc.sv`` (32 errors), out on a copy of
+``out_reader.sv`` that sends the count in binary and on a missing scenario,
+mac_rx on a copy of ``mac_rx.sv`` that forgets an open frame at a datapath
+reset. out's DAC samples are not compared with the model.

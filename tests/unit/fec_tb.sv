@@ -424,7 +424,7 @@ module fec_tb;
     if (errors != 0 || checked == 0) begin
       $fatal(1, "fec_tb: %0d ci words checked, %0d errors", checked, errors);
     end
-    $display("fec_tb: %0d ci words checked, no errors", checked);
+    $display("PASS fec_tb: %0d ci words checked", checked);
     $finish;
   end
 

@@ -442,7 +442,8 @@ module mac_rx_tb;
           dp_hold = 1'b0;
         end
       join
-      build_frame(desc(2, 0, 0, 1, 0), 16'd2, 0);
+      // map 0 (1,000 bits) lies inside every entry of the sustained set
+      build_frame(desc(0, 0, 0, 1, 0), 16'd2, 0);
       send_frame();
       drain();
       if (refused_count != 0 || error_count != 0) begin

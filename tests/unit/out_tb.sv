@@ -5,7 +5,14 @@ module tb;
   localparam int MAX_SYMBOLS = 64;
   localparam int MAX_EVENTS = 32;
 
-  // scenario, written by the checker script
+  // scenario folder from tests/unit/out_vectors.py, which also takes the logs
+  function automatic string scenario_folder();
+    string folder;
+    if (!$value$plusargs("vectors=%s", folder)) folder = "build/out";
+    return folder;
+  endfunction
+
+  string       vectors = scenario_folder();
   logic [31:0] descriptor [MAX_SYMBOLS];
   logic [31:0] symbol_data [MAX_SYMBOLS * WORDS];
   logic [63:0] events [MAX_EVENTS];
@@ -245,9 +252,12 @@ module tb;
   assign stash_gnt = stash_req && !stash_stall && !stash_conflict;
 
   initial begin
-    $readmemh("desc.hex", descriptor);
-    $readmemh("data.hex", symbol_data);
-    $readmemh("events.hex", events);
+    $readmemh({vectors, "/desc.hex"}, descriptor);
+    $readmemh({vectors, "/data.hex"}, symbol_data);
+    $readmemh({vectors, "/events.hex"}, events);
+    if ($isunknown(descriptor[MAX_SYMBOLS - 1]) || $isunknown(events[MAX_EVENTS - 1])) begin
+      $fatal(1, "out_tb: no scenario in %s", vectors);
+    end
     symbol_total = int'(descriptor[MAX_SYMBOLS - 1]);
     event_total  = int'(events[MAX_EVENTS - 1]);
   end
@@ -322,9 +332,9 @@ module tb;
   // started at the given copy read of the next copy after the start cycle
 
   initial begin
-    log_file  = $fopen("events.log", "w");
-    dac_file  = $fopen("dac.log", "w");
-    write_file = $fopen("writes.log", "w");
+    log_file  = $fopen({vectors, "/events.log"}, "w");
+    dac_file  = $fopen({vectors, "/dac.log"}, "w");
+    write_file = $fopen({vectors, "/writes.log"}, "w");
     clear     = 1'b1;
     out_reset = 1'b1;
     rst_n     = 1'b0;
@@ -367,7 +377,10 @@ module tb;
       gray_before <= reader_count_gray;
       if (gray_known) begin
         assert ($countones(gray_before ^ reader_count_gray) <= 1)
-          else $error("Gray count stepped from %h to %h", gray_before, reader_count_gray);
+          else begin
+            $error("Gray count stepped from %h to %h", gray_before, reader_count_gray);
+            errors = errors + 1;
+          end
       end
     end
   end
@@ -416,6 +429,7 @@ module tb;
     if (rst_sample_n && u_reader.accept) begin
       if (queue.size() == 0) begin
         $error("reader took a symbol that was never requested");
+        errors = errors + 1;
       end else begin
         $fdisplay(log_file, "accept %0d %0d", sample_cycle, queue.pop_front());
       end
@@ -504,14 +518,20 @@ module tb;
     if (rst_n && cycle > 4) begin
       assert (!$isunknown({copy_req, stash_req, sym_release, ob_a_enable, reset_req, restart_busy,
                            sym_req_toggle, dac_underrun, symbol_sent}))
-        else $error("unknown control output of out_copy");
+        else begin
+          $error("unknown control output of out_copy");
+          errors = errors + 1;
+        end
     end
   end
 
   always @(posedge clk_sample) begin
     if (rst_sample_n) begin
       assert (!$isunknown({dac_txen, dac_data, ob_b_enable, reset_ack, sym_ack_toggle}))
-        else $error("unknown control output of out_reader");
+        else begin
+          $error("unknown control output of out_reader");
+          errors = errors + 1;
+        end
     end
   end
 
@@ -533,11 +553,15 @@ module tb;
              symbol_total);
     $display("window margins in sample periods: write after read %0.2f (tail %0.2f), read after write %0.2f (tail %0.2f)",
              worst_after, tail_after, worst_before, tail_before);
-    if (errors != 0) begin
-      $error("%0d errors", errors);
-    end
     $fclose(log_file);
     $fclose(dac_file);
+    $fclose(write_file);
+    if (errors != 0) begin
+      $error("%0d errors", errors);
+    end else begin
+      $display("PASS out_tb: %0d symbols sent, %0d underruns, %0d of %0d symbols served", sent, underruns,
+               current, symbol_total);
+    end
     $finish;
   end
 

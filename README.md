@@ -118,9 +118,9 @@ Open on the main line: building the transform apart and holding it keeps
 all three multiplier lanes' cones through a change of VERSION, but the
 cone check of the whole transform still fails on 104 registers whose cones
 leave the transform (`make mapping-trial`); revision B must register those
-inputs at the transform's border. Three unit benches do not pass from a
-clean checkout (fec and out lack their vector generators, mac_rx fails its
-reset runs; tests/unit/README.rst).
+inputs at the transform's border. The unit benches in `tests/unit/` pass
+(8 of 8, CI), but the output bench does not compare its DAC samples with the
+model.
 
 Known weaknesses:
 
