@@ -169,7 +169,8 @@ The landing check is `bash .ci/run`, which installs what it needs and runs
 the test cases, the check of the released inputs and its test, the main
 line's RTL against the release 1.2 copy, the sign-off command's lock, design
 and bench checks on the main line, the run-list comparison and the bench
-given release 1.1's identity (each with its failing test), lock, design,
+given release 1.1's identity (each with its failing test), the unit
+testbenches, lock, design,
 bench, coverage and mutants on the release 1.0 RTL, lock, design and bench on
 the release 1.1 and 1.2 patched copies, the start proof, the flow through
 placement with the floorplan check, the equivalence of the placed netlist
