@@ -529,3 +529,25 @@ cell area keeps setting that height. The upper band's macro stack needs
 about 1,575 um of core height (design review, findings 23 to 27), which the
 cells would reach only below about 687,000 um2 of placed cells, 31% less
 than revision B's target.
+
+Keeping the multipliers' mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is also built for its next ECO, so a change of text outside the
+transform must rebuild nothing in the multipliers. The transform is
+synthesized alone with the synthesis script as it stands, under its own
+constraints (``constraints/units/fft.sdc``) and with the wire estimate
+scaled by 1.6, and its netlist is read into the chip's synthesis with its
+cells and nets held. Tried on two copies of the main line that differ in
+VERSION alone (``make mapping-trial``, record revision-b-trials), the
+transform's netlists came out equal byte for byte and all 108 product
+registers kept their cones cell for cell, where the plain synthesis changed
+all of them. The cone comparison of the whole transform still failed on 104
+registers whose cones leave the transform through ``clear``, the reset and
+the load and copy signals of the mapper and out_copy. Revision B therefore
+registers those inputs at the transform's border, so that no cone of the
+transform reaches logic outside it, and builds the transform apart from the
+start. Held cells cannot be resized by synthesis, and the changed copy
+missed the clock by 0.69 ns by the estimate on a held path, so the
+transform's border budgets are set from the chip's own paths before its
+first synthesis.
