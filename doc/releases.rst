@@ -62,7 +62,11 @@ lists every input that the released rules read with its SHA-256, and
 appears unlisted in ``releases/1.0`` or ``eco/``. Later work writes what
 differs under new names and in its own build folders. The chain passed on a
 clean clone of commit 94f3a61, after the sources moved and before ``rtl/``
-became the main line (run release-rebuild, record main-line).
+became the main line (run release-rebuild, record main-line). From the main
+line at commit a98ee26, ``make signoff`` rebuilt all three releases and
+signed release 1.2 again with the same result as run release-1.2-ref:
+SIGNOFF OPEN on the equivalence check alone, every own check passed (run
+release-1.2-main).
 
 Release 1.0
 -----------

@@ -1,5 +1,5 @@
-Main line at the release 1.2 function (runs release-rebuild and function-b)
-===========================================================================
+Main line at the release 1.2 function (runs release-rebuild, release-1.2-main and function-b)
+=============================================================================================
 
 The released sources moved first. ``releases/1.0/`` holds the RTL and
 testbenches of commit 76748e1 unchanged and the release 1.0 design file, and
@@ -44,6 +44,30 @@ empty build folder. It passed in 16 min 41 s.
 
 The release 1.2 reference followed 221 of its 225 operators again and has
 67,293 cells by the synthesis report, as in run release-1.2-ref.
+
+Whole sign-off from the main line (run release-1.2-main)
+-------------------------------------------------------
+
+``make signoff THREADS=8`` (without ``--record``) ran on a clean clone of
+commit a98ee26, where ``rtl/`` is already the main line, in 107 min 15 s. It
+rebuilt releases 1.0 and 1.1 equal to their manifests, the release 1.1 re-run
+equal byte for byte, and the release 1.2 DEF and database equal to
+runs/handoff-1.2.rst (1a9a103c..., 0d6ae483...). The sign-off of release
+1.2 ended as it did in run release-1.2-ref::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN pamlico_tx_eco2 (not signed off): 30 passed; open: equiv; not applicable: rebuilt, levels, faults
+
+Equiv leaves the same 72 registers of lanes 0 and 1 undecided, and the record
+check, which compares the run's figures with runs/signoff.csv, passed all 18
+of them. Every own check passed with the figures of run release-1.2-ref:
+scan chains, scan flush and pattern, BIST through the TAP, four-state on the
+RTL and netlist, skew (clk_core 0.258, clk_tck 0.220, clk_sample 0.091,
+clk_mac 0.086 ns), TopMetal2, BIST drop (VDD 1.033%, VSS 0.826%), power-up
+0 of 12, release 1.0 failing 5 of 12 at MAP_BITS4, the release 1.2 bench
+failing on the 1.1 netlist at the IDCODE and VERSION reads alone, and the
+netlist delta. make ended with an error because the cone check of the
+release 1.2 reference fails, as recorded for run release-1.2-ref.
 
 Released inputs
 ---------------

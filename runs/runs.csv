@@ -31,3 +31,4 @@ release-1.2-ref,final,0.373,0.00,0.096,0,0,2658377,"clean clone of 47ec38f: rele
 release-rebuild,final,,,,,,,"clean clone of 94f3a61 (release sources moved to releases/1.0, before rtl/ changed): make release-rebuild PASS in 16 min 41 s; 1.0 synthesis equal to the one before the move (735307c6), 1.0 and 1.1 DEF and database equal to their manifests, 1.1 re-run equal byte for byte, 1.2 DEF and database equal to runs/handoff-1.2.rst, GDS equal by shapes; make release-inputs passed, and failed on a changed constraints/func.sdc"
 function-b,,,,,,,,"main line (release 1.2 function in rtl/), signoff/pamlico_tx_b.toml: lock, design, bench, coverage (98.2% lines, 97.3% branches) and mutants (30 of 30, control 19 of 20) passed in 6 min 15 s; the bench given release 1.1's identity fails at the IDCODE and VERSION reads alone"
 revision-b-trials,synthesis,,,,,,3388958,"trial syntheses of the main line: transform with three products (sums in the table +11,257 um2, sums by adders -8,913 um2 in u_fft), mapper bit count as a tree (-13,573 um2), out_copy port A per source (-2,674 um2); symbol_cycles 4,199 in each; transform built apart and held keeps all three lanes' cones through a change of VERSION, 104 border registers still differ"
+release-1.2-main,final,0.373,0.00,0.096,0,0,2658377,"clean clone of a98ee26 (main line in rtl/, releases from releases/1.0): make signoff rebuilt 1.0 and 1.1 equal to their manifests and 1.2 DEF and database equal to runs/handoff-1.2.rst; SIGNOFF OPEN (30 passed, record 18 of 18, equiv: the same 72 registers undecided); every own check passed with the figures of release-1.2-ref; cone check failed as recorded; 107 min 15 s"

@@ -87,7 +87,10 @@ chain ran on a clean clone of 94f3a61 and found the release 1.0 synthesis
 equal to the one built before the move, the 1.0, 1.1 and 1.2 databases
 equal to their manifests, the release 1.1 re-run equal byte for byte and the
 1.2 GDS equal by shapes (run release-rebuild,
-[runs/main-line.rst](runs/main-line.rst)). The 230 inputs of the released
+[runs/main-line.rst](runs/main-line.rst)). From the main line (commit
+a98ee26), `make signoff` rebuilt the three releases and signed release 1.2
+again with the same result: SIGNOFF OPEN on equiv alone, the record check
+18 of 18, every own check passed (run release-1.2-main). The 230 inputs of the released
 rules are checked by their SHA-256 in CI. On the main line's configuration
 (`signoff/pamlico_tx_b.toml`) lock, design and bench pass, and coverage
 (98.2% and 97.3%) and mutants (100% and 95%) pass (run function-b, commit
