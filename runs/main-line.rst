@@ -92,7 +92,8 @@ Main line
 
 ``make check-main-rtl`` (in CI) finds ``rtl/`` equal to the release 1.2 copy
 that make builds from ``releases/1.0`` and the two patches (37 files, diff
--r). The main line's synthesis (``make main-synth``) is equal byte for byte to
+-r). On a clone with ``16'h0005`` changed to ``16'h0006`` in
+``rtl/reg_file.sv`` it failed and printed both changed lines. The main line's synthesis (``make main-synth``) is equal byte for byte to
 the fresh synthesis of that copy (SHA-256 4c9322c8..., 67,145 cells).
 
 The testbench differs from the release 1.2 bench in three lines: the
