@@ -193,7 +193,15 @@ remove_io_rows
 set west_x [expr {$core_x0 + [halo u_fft_ram2 west]}]
 set middle_x [expr {$west_x + [macro_width u_fft_ram2] + $west_gap}]
 set lower_height [expr {$notch_y - $core_y0}]
-set fft_floor [expr {$core_y0 + 0.4 * ($lower_height - [stack_height {u_fft_ram0 u_fft_ram2}])}]
+# The transform's lower macros stand on the core's bottom edge with their
+# pins north, so that all of the lower band's free height lies between the
+# two rows of transform macros, where their pins face. Release 1.0 raised them
+# by 40% of that height, and the cells below them reached the rest only
+# through the channels between the macro columns: in revision B's first
+# placement the transform put its 256-bit vector register there, and global
+# routing ran 8,257 tracks over capacity, 5,104 of them beside u_fft_ram2,
+# u_fft_ram3 and u_ob_ram1 (run record b-overflow).
+set fft_floor $core_y0
 set out_floor [expr {$core_y0 + [stack_height u_ob_ram0] + ($lower_height - [stack_height {u_ob_ram0 u_ob_ram1 u_ob_ram2}]) / 2.0}]
 
 # unit         column          vertical rule                    orientation

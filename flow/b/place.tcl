@@ -3,7 +3,7 @@
 source flow/b/settings.tcl
 source flow/checks.tcl
 source flow/b/checks.tcl
-source flow/scan.tcl
+source flow/b/scan.tcl
 source flow/b/timing.tcl
 set_thread_count $thread_count
 

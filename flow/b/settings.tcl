@@ -29,7 +29,11 @@ set mode_sdc {
 # row, except where two macros stand back to back across the boundary of the
 # bands: the corridor between them carries the traffic between the bands and
 # gets four rows on each side, from its overflow in global routing. Run
-# record b-floorplan derives each value.
+# record b-floorplan derives each value. u_ob_ram1's east side is the
+# exception: the output units' logic sits in two pockets, below and above
+# that macro, and about 280 nets join the pockets round its east end; with
+# 1.44 um there they overflowed global routing by 1,351 tracks, with 40 um by
+# 363 and with 80 um by 2 (run record b-overflow).
 unset macro_halo
 set macro_halos {
   u_tc_ram   {11.34  3.78 0.96  4.80}
@@ -41,7 +45,7 @@ set macro_halos {
   u_fft_ram2 {15.12  3.78 1.92 10.08}
   u_fft_ram3 {11.34  3.78 6.24  1.92}
   u_ob_ram0  { 7.56  3.78 1.92  2.40}
-  u_ob_ram1  { 7.56  3.78 2.88  1.44}
+  u_ob_ram1  { 7.56  3.78 2.88 80.00}
   u_ob_ram2  { 7.56 15.12 1.92  1.92}
 }
 
