@@ -21,3 +21,21 @@ $(B_ROUTE_SUMMARY): $(B_BUILD)/global_route/inputs.sha256
 $(B_DROP_REPORT): $(B_BUILD)/drop/inputs.sha256
 	$(B_LAYPNR) -exit flow/b/drop_estimate.tcl > $(B_BUILD)/drop/drop.log 2>&1 \
 	  || { tail -n 30 $(B_BUILD)/drop/drop.log; exit 1; }
+
+$(B_CTS_DB): $(B_BUILD)/cts/inputs.sha256
+	$(B_LAYPNR) -exit flow/b/cts.tcl > $(B_BUILD)/cts/cts.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/cts/cts.log; exit 1; }
+	grep -h "^SCAN_EN" $(B_BUILD)/cts/cts.log
+	cat $(B_BUILD)/cts/summary.rpt
+
+$(B_ROUTE_DB): $(B_BUILD)/route/inputs.sha256
+	$(B_LAYPNR) -exit flow/b/route.tcl > $(B_BUILD)/route/route.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/route/route.log; exit 1; }
+	grep -h "^Violations left\|ANT-0002" $(B_BUILD)/route/route.log || true
+	cat $(B_BUILD)/route/global/summary.rpt
+
+$(B_TRIAL_SUMMARY): $(B_BUILD)/trial/inputs.sha256
+	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
+	  $(B_LAYPNR) -exit flow/b/trial_report.tcl > $(B_BUILD)/trial/trial.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/trial/trial.log; exit 1; }
+	cat $(B_TRIAL_SUMMARY) $(B_BUILD)/trial/skew.rpt
