@@ -3,8 +3,12 @@ design = "design.json"
 
 # Revision B, to be released as 2.0: the release 1.2 function in a smaller
 # die, the top pamlico_tx as in every release, under its own locked limits.
-# It has no layout yet, so only the function and logic checks can run on it.
+# Its layout stages write build/b/STAGE/; the freeze trial is the routed
+# database of build/b/route (signoff run ... -D stage=route --only power).
+[vars]
+stage = "final"
+
 [files]
-synth = "build/main/synth/pamlico_tx.v"
-def = "build/main/final/pamlico_tx.def"
-gds = "build/main/final/pamlico_tx.gds"
+synth = "build/b/synth/pamlico_tx.v"
+def = "build/b/$stage/pamlico_tx.def"
+gds = "build/b/final/pamlico_tx.gds"

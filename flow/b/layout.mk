@@ -25,7 +25,7 @@ B_CTS_INPUTS = $(B_PLACE_DEF) $(B_SDC) $(B_STAGE_TCL) flow/scan.tcl flow/b/scan.
 B_DETAIL_INPUTS = $(B_CTS_DB) $(B_SDC) $(B_STAGE_TCL) flow/b/route.tcl
 B_TRIAL_INPUTS = $(B_ROUTE_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/trial_report.tcl
 
-.PHONY: b-cts b-route b-trial b-skew b-trial-picture b-floorplan b-place b-global-route b-check-floorplan b-test-floorplan-check b-halos b-picture b-tm2 b-drop-estimate \
+.PHONY: b-cts b-route b-trial b-trial-power b-skew b-trial-picture b-floorplan b-place b-global-route b-check-floorplan b-test-floorplan-check b-halos b-picture b-tm2 b-drop-estimate \
   b-scan-sim b-four-state b-early
 
 b-floorplan: $(B_FLOORPLAN_DB)
@@ -37,6 +37,17 @@ b-global-route: $(B_ROUTE_SUMMARY)
 b-cts: $(B_CTS_DB)
 b-route: $(B_ROUTE_DB)
 b-trial: $(B_TRIAL_SUMMARY)
+
+# Sign-off's power check on the trial's routed layout, in a folder of its
+# own, and its tables by unit and class beside those of release 1.2
+B_TRIAL_POWER := build/signoff/b-trial-power
+b-trial-power: $(B_TRIAL_SUMMARY)
+	$(SIGNOFF) run signoff/pamlico_tx_b.toml -D stage=route --only power -j $(THREADS) --out $(B_TRIAL_POWER)
+	python3 scripts/power_by_unit.py $(B_TRIAL_POWER)/power/instances.tsv $(B_BUILD)/trial/pamlico_tx.v \
+	  --liberty $(CONE_LIBERTY) \
+	  --total $$(python3 -c "import json; print(json.load(open('$(B_TRIAL_POWER)/report.json'))['figures']['power_mw'])") \
+	  --output $(B_BUILD)/trial/power_by_unit.rst
+	cat $(B_BUILD)/trial/power_by_unit.rst
 
 # Skew of every domain in every mode at both corners, by the released skew
 # check (scripts/check_skew.tcl, one session a scene) on the trial's routed

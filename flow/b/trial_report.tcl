@@ -15,9 +15,13 @@ foreach lib $slow_libs {
 }
 read_db $build_dir/route/$design.odb
 
-# extracted as sign-off extracts: 1.12 and 0.88 times the nominal capacitance
+# the routed netlist with the pad ring's every cell, for the tables of power by
+# unit, which take each instance of the power run's table
 set out $build_dir/trial
 file mkdir $out
+write_verilog $out/$design.v
+
+# extracted as sign-off extracts: 1.12 and 0.88 times the nominal capacitance
 read_corner_extraction $out/$design
 
 set_mode func
