@@ -38,4 +38,4 @@ $(B_TRIAL_SUMMARY): $(B_BUILD)/trial/inputs.sha256
 	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
 	  $(B_LAYPNR) -exit flow/b/trial_report.tcl > $(B_BUILD)/trial/trial.log 2>&1 \
 	  || { tail -n 30 $(B_BUILD)/trial/trial.log; exit 1; }
-	cat $(B_TRIAL_SUMMARY) $(B_BUILD)/trial/skew.rpt
+	cat $(B_TRIAL_SUMMARY)
