@@ -140,5 +140,11 @@ b-four-state: $(B_PLACE_NETLIST)
 b-early: $(B_PLACE_DEF)
 	$(SIGNOFF) run $(MAIN_CONFIG) --early $(B_PLACE_DEF) -j $(THREADS) --out $(B_EARLY_OUT)
 
+# The placed estimate of the same netlist's workload power, with the trial's
+# activity, beside the sign-off figure of make b-trial-power
+B_PLACE_POWER := $(B_BUILD)/place_power/power.rpt
+.PHONY: b-place-power
+b-place-power: $(B_PLACE_POWER)
+
 include tools/b_layout.mk
 include tools/b_equiv.mk
