@@ -39,3 +39,10 @@ $(B_TRIAL_SUMMARY): $(B_BUILD)/trial/inputs.sha256
 	  $(B_LAYPNR) -exit flow/b/trial_report.tcl > $(B_BUILD)/trial/trial.log 2>&1 \
 	  || { tail -n 30 $(B_BUILD)/trial/trial.log; exit 1; }
 	cat $(B_TRIAL_SUMMARY)
+
+$(B_PLACE_POWER): $(B_PLACE_DEF) flow/b/place_power.tcl $(B_TRIAL_POWER)/report.json
+	mkdir -p $(dir $@)
+	TRIAL_ACTIVITY=$(B_TRIAL_POWER)/activity/activity.tcl \
+	  $(B_LAYPNR) -exit flow/b/place_power.tcl > $(B_BUILD)/place_power/place_power.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/place_power/place_power.log; exit 1; }
+	cat $@
