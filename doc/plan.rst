@@ -665,11 +665,10 @@ Total                          7,314  4,231  57.8%
 
 150 gates now cover 57.8% of the flops (8.8% before). The transform's
 datapath registers load almost every cycle, and its multiplier lanes stay
-ungated so that no enable sits on the latest paths. The saving has not been
-measured yet: it needs the sign-off power check on a database with clock
-trees, the freeze trial below. The duty script itself does not yet read a
-gated netlist (it stops on the gated clocks' rates), so the table stays the
-one measured before gating.
+ungated so that no enable sits on the latest paths. The saving measured on
+the freeze trial (below) is about 15.2 mW. The duty script itself does not
+yet read a gated netlist (it stops on the gated clocks' rates), so the table
+stays the one measured before gating.
 
 Gate enables that read data crossing between clk_core and clk_sample (two
 gates in out_reader that read out_copy's held symbol descriptor) are bounded
@@ -719,59 +718,121 @@ u_out_copy 78,903 (89,082), u_out_reader 47,778 (65,657), u_mbist 38,635
 Floorplan and placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision B's floorplan keeps the data flow of release 1.0 (flow/b/, record
-b-floorplan): the bottom band of two-port macros, the upper macro stack,
-the notch of 30% by 35% at the northeast corner, the pad sides and the
-macros' places and orientations. Each halo side is set from its need, from
+Revision B's floorplan keeps the data flow of release 1.0 (flow/b/, records
+b-floorplan and b-overflow): the bottom band of two-port macros, the upper
+macro stack, the notch of 30% by 35% at the northeast corner, the pad sides
+and the macros' orientations. Each halo side is set from its need, from
 3.78 um (one row on a back side) to 15.12 um (the pins of the tone-map
 memory, and the corridor between two macros standing back to back), where
-release 1.0 had 20 um on every side. The macros and halos then take
-1,658,893 um2 of the core against 1,900,540 um2. The west and east gaps
-between the macro columns are widened to 142.08 and 105.60 um, where the
-first global routes overflowed, which sets the width at 2,308.80 um. The
-cell area sets the height: the placed estimate is the cells, the scan swap
-and 2% for repair, (820,793 + 106,193) x 1.02 = 945,526 um2, and the height
-is (945,526 / 0.54 + 1,658,893) / (2,308.80 x (1 - 0.30 x 0.35)) = 1,650.2
-um, 437 rows. On the synthesis of commit 51c9593::
+release 1.0 had 20 um on every side. Two places differ from release 1.0's.
+The lower transform macros stand on the core's bottom edge, so that every
+transform cell lies between the two rows of transform macros that its pins
+face; release 1.0 raised them by 40% of the free height, and revision B's
+transform put its 256-bit vector register below them, where its nets could
+reach the rest only through the channels. u_ob_ram1 keeps 80 um free at its
+east end, because about 280 nets join the output units' logic below and
+above it there. The west and east gaps between the macro columns are 142.08
+and 105.60 um, where the first global routes overflowed, which sets the
+width at 2,308.80 um. The macros and halos take 1,677,049 um2 of the core
+(1,900,540 um2 at 20 um everywhere).
 
-    Floorplan: cells 820793 um2, scan 106193 um2, placed estimate 945526 um2, macros with halos 1658893 um2
-    Floorplan: height 1650.2 um from the cells, floors 1475.6 um (upper stack), 1268.7 um (lower stack), 1436.9 um (east pads)
-    Floorplan: die 3048.96 x 2392.74 um, core 2308.80 x 1651.86 um, 437 rows
+The cell area sets the height. The placed estimate is the cells, the scan
+swap and 2% for repair, (820,793 + 106,193) x 1.02 = 945,526 um2, and the
+height is (945,526 / 0.54 + 1,677,049) / (2,308.80 x (1 - 0.30 x 0.35)) =
+1,659.0 um, 439 rows. On the synthesis of commit 51c9593::
 
-The die is 7.30 mm2, against 7.98 mm2 for release 1.0 and the plan's target
-of 7.77 mm2. It is 58.56 um wider than release 1.0, since the column gaps
-grew, and 275.94 um lower.
+    Floorplan: cells 820793 um2, scan 106193 um2, placed estimate 945526 um2, macros with halos 1677049 um2
+    Floorplan: height 1659.0 um from the cells, floors 1475.6 um (upper stack), 1268.7 um (lower stack), 1436.9 um (east pads)
+    Floorplan: die 3048.96 x 2400.30 um, core 2308.80 x 1659.42 um, 439 rows
 
-.. figure:: layout-b-place.png
-
-   Revision B placed (run b-place-1, ``make b-picture``): the bottom band of
-   two-port macros with the output buffer's column at its east end, the
-   upper stack on the west, and the empty notch at the northeast corner.
+The die is 7.32 mm2 (7,318,419 um2), against 7.98 mm2 for release 1.0 and
+the plan's target of 7.77 mm2. It is 58.56 um wider than release 1.0, since
+the column gaps grew, and 268.38 um lower.
 
 Placement with the scan swap gives eight chains of 902 and 903 flops with
-four lockup latches. Setup at the slow corner, with ideal clocks, 5% OCV
-and the constraints' uncertainties, is +0.120 ns in func and -0.328 ns in
-bist (37 endpoints, the output buffer's port-B read data into out_reader's
-new read registers, 3.8% of the period). Hold, with ideal clocks, is -0.584
-ns at macro pins, repaired after the clock trees as in every release. On
-the placed netlist the scan simulation flushes and loads every chain and
-checks capture (``make b-scan-sim``, SCAN PASS, 3,144 of the 6,577 flops
-checked are held by a stopped gate in the capture cycle), and the four-state
-run finds no unknown control output after reset from three starts (``make
-b-four-state``).
+five lockup latches. Setup at the slow corner, with ideal clocks, 5% OCV
+and the constraints' uncertainties, is +0.432 ns in func and -0.354 ns in
+bist (20 endpoints: the output buffer's port-B read data into out_reader's
+new read registers, bounded at 8.0 ns as a crossing, of which the macro's
+read takes 6.96 ns). The clock-tree stage repairs setup in every mode and
+meets that path. Hold, with ideal clocks, is -0.612 ns at macro pins,
+repaired after the clock trees as in every release. Global routing leaves 3
+tracks over the adjusted capacity, on three single gcell edges, none short
+of free tracks (8,257 on the first floorplan). On the placed netlist the
+scan simulation flushes and loads every chain and checks capture (``make
+b-scan-sim``, SCAN PASS, 2,930 of the 6,769 flops checked are held by a
+stopped gate in the capture cycle), the four-state run finds no unknown
+control output after reset from three starts (``make b-four-state``), and
+the equivalence checker proves the placed netlist against the RTL in its
+two jobs (``make b-equivalence``).
 
 On revision B's configuration the locked testbench passes, line and branch
 coverage are 98.6% and 97.6%, and 25 of the 30 drawn mutants are caught
 (83.3%, against 85%; control logic 19 of 20), run function-b-2 on the RTL
-of commit 51c9593. The five survivors are listed open in ``tb/pending``; the
-testbench is locked, so a survivor can only get a better unit test.
+of commit 51c9593. The five survivors are listed open in ``tb/pending``.
 
-The global route overflows by 8,257 tracks, 5,104 of them within 40 um of
-u_fft_ram3, u_fft_ram2 and u_ob_ram1, around the east gap of the lower band
-(the same floorplan had 103 tracks on the main line's synthesis before the
-gating and border changes). At 48% utilization the same netlist still
-overflows by 4,436 tracks at the same macros (record revision-b-rtl), so
-the cause is local: it lies where the collars and out_reader now take read
-data away from the macros. This is the next work, before the freeze trial
-through clock trees and detailed routing, together with the bist path and
-the power and die goals.
+Freeze trial
+~~~~~~~~~~~~
+
+The trial (record b-trial-1) takes this placement once through the clock
+trees, global and detailed routing and an extraction as sign-off extracts,
+without an ECO stage, fill or GDS. Every mode meets setup and hold at both
+corners on the extracted wires: func +0.262 ns, bist +0.117 ns, scan modes
++0.369 ns at the slow corner; the worst hold is 0.00 ns, at u_ob_ram2's port
+A data pins at the fast corner, where the sign-off layout needs margin.
+Detailed routing ends with no violation anywhere, so none lies near a
+macro, and with no antenna violation. The skew check of the releases, run
+on the trial with revision B's constraints (``make b-skew``), finds every
+domain within 0.6 ns in every mode at both corners: clk_core 0.322 ns,
+clk_tck 0.512 ns, clk_sample 0.236 ns and clk_mac 0.087 ns at worst.
+
+.. figure:: layout-b-trial.png
+
+   Revision B's trial route (run b-trial-1, ``make b-trial-picture``): the
+   lower transform macros on the bottom edge with the transform between its
+   two macro rows, u_ob_ram1 stepped west of the output column, and the
+   empty notch at the northeast corner.
+
+The sign-off's power check on the trial's routed layout gives 55.09 mW for
+the workload at the typical corner (``make b-trial-power``), against 81.74
+mW for release 1.2 and the plan's target of 79.4 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2 (mW)
+     - Revision B trial (mW)
+   * - Clock network
+     - 12.96
+     - 9.02
+   * - Registers
+     - 30.95
+     - 17.54
+   * - Logic
+     - 4.18
+     - 3.25
+   * - Macros
+     - 9.67
+     - 1.35
+   * - Pads
+     - 23.97
+     - 23.93
+   * - Total
+     - 81.74
+     - 55.09
+
+The registers and their clock network fell by 17.35 mW. The 438 flops that
+revision B no longer has account for about 2.2 mW of that, at the 4.94 uW
+of an ungated clk_core flop, which leaves about 15.2 mW for the clock gates,
+against 15.4 mW estimated from the enable duty. The split is read from the
+two runs, since revision B was not built without its gates. The macros fell
+by 8.3 mW where the plan expected 1.7 mW from the idle ports' WEN and REN
+and the collars' clock gate: the memories' Liberty prices every clock edge
+by the state of MEN, WEN and REN, and almost nothing with all three low.
+
+The placed estimate of the same netlist, with the same workload's toggle
+rates, ideal clocks and wires estimated from placement (``make
+b-place-power``), reads 41.1 mW, 14.0 mW below the sign-off's figure on the
+routed trial, nearly all of it in the clock trees and the registers' clock
+power. Revision B's power goal therefore comes from the trial.

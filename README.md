@@ -94,19 +94,24 @@ SHA-256 in CI.
 testbench, its run list, the case data and revision B's limits, and the
 bench passes unchanged on revision B (symbol_cycles 4,201, bist_cycles
 10,271). Given release 1.2's IDCODE and VERSION it fails at those reads
-alone (CI). Figures of commit 51c9593, from the rules named:
+alone (CI). Revision B's RTL is that of commit 51c9593; the layout figures
+come from commit 4debbb4 (runs b-place-2 and b-trial-1), from the rules
+named:
 
 | Figure | Target | Revision B | Source |
 |---|---|---|---|
 | Standard cells after synthesis | 868,000 um2 | 820,546 um2 (937,899 for the same rules before the changes) | `make b-synth` |
-| Die at 54% outside macros, halos and notch | 2,990.40 x 2,596.86 um (7.77 mm2) | 3,048.96 x 2,392.74 um (7.30 mm2), 437 rows | `make b-floorplan` |
+| Die at 54% outside macros, halos and notch | 2,990.40 x 2,596.86 um (7.77 mm2) | 3,048.96 x 2,400.30 um (7.32 mm2), 439 rows | `make b-floorplan` |
 | Transform cones through a change elsewhere | all equal | 2,447 of 2,447 registers equal, cell by cell | `make b-mapping-trial` |
 | Flops behind a clock gate | every group that saves more than its gate | 4,231 of 7,314 (57.8%), 150 gates | `make gated-share` |
-| Setup at placement, slow corner, ideal clocks | within about 5% of the period | func +0.120 ns, bist -0.328 ns (3.8%) | `make b-place` |
-| Global route at placement | no overflow | **8,257 tracks** over capacity | `make b-global-route` |
+| Setup at placement, slow corner, ideal clocks | within about 5% of the period | func +0.432 ns, bist -0.354 ns (4.1%) | `make b-place` |
+| Global route at placement | no overflow | 3 tracks over the adjusted capacity, none short of free tracks (8,257 on the first floorplan) | `make b-global-route` |
 | Scan chains, scan and four-state simulation on the placed netlist | 8 within 2%; pass | 902 and 903 flops; pass | `make b-scan-sim b-four-state` |
 | Equivalence of the placed netlist with the RTL | proved | proved, in two jobs (transform, chip) | `make b-equivalence` |
-| Workload power, typical corner | 79.4 mW | not measured (needs the freeze trial) | |
+| Trial through clock trees and routing: setup and hold, slow and fast, extracted | met | met in every mode: func +0.262, bist +0.117, scan +0.369 ns; worst hold 0.000 ns (u_ob_ram2 port A, fast) | `make b-trial` |
+| Trial: skew per domain, every mode | 0.6 ns | clk_core 0.322, clk_tck 0.512, clk_sample 0.236, clk_mac 0.087 ns | `make b-skew` |
+| Trial: router and antenna violations | none | 0 and 0 | `make b-route` |
+| Workload power, typical corner | 79.4 mW | 55.09 mW on the trial (sign-off power check) | `make b-trial-power` |
 
 **Open.** Release 1.2 is SIGNOFF OPEN, not signed off. The sign-off
 command's equivalence check leaves the products of FFT multiplier lanes 0
@@ -124,17 +129,16 @@ but for 11 pins on the 13 ECO nets, and no transform register's cone reaches
 them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref)
 fails on that item alone, since a release allows nothing open.
 
-Open on revision B: the global route overflows around the lower band's
-east gap (u_fft_ram2, u_fft_ram3, u_ob_ram1); the memory-test path from the
-output buffer's port B into out_reader's read registers misses by 0.328 ns
-at placement; the chip's synthesis misses its estimate by 1.32 ns inside
-the held transform, which placement repairs; the saving of the clock gates
-is estimated (15.4 mW), not measured, and the duty script does not read a
-gated netlist yet; the freeze trial through clock trees and routing, the
-sign-off power figure and the die and power goals are still to come. The
-top testbench's runs now take about 60 to 76 s together on a loaded
-machine, over the 40 s that the sign-off command suggests for gate-level
-and mutant runs.
+Open on revision B: the RTL freeze itself, the goals, and the mutant bar
+(25 of 30 on the locked testbench, against 26). The chip's synthesis misses
+its estimate by 1.32 ns inside the held transform, which placement repairs
+(the trial meets every mode). The clock gates' saving is read from the
+trial's power against release 1.2's (about 15.2 mW), since revision B was
+not built without them, and the duty script does not read a gated netlist
+yet. The trial has no ECO stage, fill, GDS, DRC, LVS or drop analysis, and
+its fast-corner hold at u_ob_ram2's port A is 0.000 ns. The top testbench's
+runs take about 60 to 76 s together, over the 40 s that the sign-off command
+suggests for gate-level and mutant runs.
 
 Known weaknesses:
 
