@@ -180,6 +180,25 @@ unit the mapper fell from 8.87 to 3.12 mW, out_copy from 6.38 to 1.93 mW,
 the transform from 18.97 to 17.89 mW (its datapath registers load nearly
 every cycle and stay ungated) and its four banks from 6.55 to 1.05 mW.
 
+The placed estimate of the same netlist (``make b-place-power``: the placed
+database, wires estimated from placement, ideal clocks, typical corner, with
+the pins' toggle rates and duties from this power check's workload run, which
+name 175,674 of the placed netlist's pins and ports) reads 41.1 mW:
+
+::
+
+    Sequential             9.96e-03   5.31e-04   4.98e-06   1.05e-02  25.5%
+    Combinational          9.29e-04   2.29e-03   6.66e-06   3.23e-03   7.8%
+    Clock                  2.88e-04   3.61e-04   6.38e-08   6.49e-04   1.6%
+    Macro                  1.33e-03   0.00e+00   3.24e-06   1.33e-03   3.2%
+    Pad                    2.87e-03   2.26e-02   3.11e-08   2.54e-02  61.8%
+    Total                  1.54e-02   2.58e-02   1.50e-05   4.11e-02 100.0%
+
+That is 14.0 mW (25%) below the sign-off's figure on the routed layout,
+nearly all of it in the clock trees (0.65 against 9.02 mW) and in the
+registers' own clock power, which grows with the real clock slew. A power
+goal must therefore come from the routed trial, not from placement.
+
 Not done in this trial
 ----------------------
 
