@@ -12,3 +12,11 @@ stage = "final"
 synth = "build/b/synth/pamlico_tx.v"
 def = "build/b/$stage/pamlico_tx.def"
 gds = "build/b/final/pamlico_tx.gds"
+
+# pin-level runs beside the locked bench: SPI at the edges of the start-up
+# window, and tone-map writes while a frame is open
+[[extra_bench]]
+top = "pamlico_extra_tb"
+files = ["tests/extra/pamlico_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=start +seed=1", "+test=start +seed=2", "+test=maps +seed=1"]
