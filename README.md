@@ -237,4 +237,5 @@ SG13G2 PDK under `$PDK_ROOT`.
 [test](doc/test.rst), [scan chains](doc/scan_chains.rst),
 [design review](doc/design_review.rst),
 [release history](doc/releases.rst), the [run records](runs/), the
-[testbench](tb/README.rst) and the [unit testbenches](tests/unit/README.rst).
+[testbench](tb/README.rst), the [extra testbench](tests/extra/README.rst)
+and the [unit testbenches](tests/unit/README.rst).
