@@ -761,10 +761,22 @@ run finds no unknown control output after reset from three starts (``make
 b-four-state``).
 
 On revision B's configuration the locked testbench passes, line and branch
-coverage are 98.6% and 97.6%, and 25 of the 30 drawn mutants are caught
-(83.3%, against 85%; control logic 19 of 20), run function-b-2 on the RTL
-of commit 51c9593. The five survivors are listed open in ``tb/pending``; the
-testbench is locked, so a survivor can only get a better unit test.
+coverage are 98.6% and 97.6%, and 26 of the 30 drawn mutants are caught
+(86.7%, against 85%; control logic 19 of 20), run function-xbench at commit
+934c7df, whose RTL is that of commit 51c9593. The locked testbench alone
+catches 25 (83.3%), and a release counts only that. The extra testbench in
+``tests/extra/`` catches the SPI start-up count, by an access in the fifth
+core cycle after rst_n. We found no access at the pins that the
+specification rules on and that could show the other four survivors: the
+radix-3 decode bit also matches the second radix-8 pass, where that pass's
+own case item wins, the map-write refusal never comes without its
+acknowledge, a march cannot tell an address permutation of a good memory,
+and the transform's reset synchronizer releases a cycle early while the
+register file still holds the datapath reset. The control survivor in
+out_copy needs a copy read bound only for the spare area to be alone in
+flight when the output reset aborts the copy, which the output unit
+testbench arranges and the transform's grants at the top level did not
+give.
 
 The global route overflows by 8,257 tracks, 5,104 of them within 40 um of
 u_fft_ram3, u_fft_ram2 and u_ob_ram1, around the east gap of the lower band
