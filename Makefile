@@ -44,7 +44,7 @@ signoff-function:
 	  --out build/signoff/function-b
 
 # what every landing runs
-ci: model check-cases release-inputs test-release-inputs signoff-function bench-list test-bench-list \
+ci: model check-cases release-inputs test-release-inputs rtl-freeze-b test-rtl-freeze-b signoff-function bench-list test-bench-list \
   test-bench-errors test-bench-identity unit-benches bench-1.0 bench-1.1 bench-1.2 \
   prove-tap-start test-prove-tap-start test-floorplan-check b-synth b-place b-global-route \
   b-check-floorplan b-test-floorplan-check b-equivalence test-b-equivalence b-early test-pad-table \

@@ -105,3 +105,12 @@ B_TRIAL_DIR := $(B_DIR)/mapping-trial
 B_TRIAL_SRC := $(B_TRIAL_DIR)/src
 
 include tools/b_synth.mk
+
+# Revision B's RTL freeze: rtl/ must equal the frozen list file by file
+B_RTL_FREEZE := freeze/rtl-b.sha256
+.PHONY: rtl-freeze-b test-rtl-freeze-b
+rtl-freeze-b:
+	bash scripts/rtl_freeze.sh --check $(B_RTL_FREEZE)
+
+test-rtl-freeze-b:
+	bash tests/test_rtl_freeze.sh
