@@ -555,13 +555,14 @@ first synthesis.
 Revision B as built
 -------------------
 
-This section records revision B on its way to RTL freeze: what was changed,
+This section records revision B up to its RTL freeze: what was changed,
 what each change was measured to save, and where the layout stands. Figures
 name the make rule and the commit that gave them. Revision B reads IDCODE
 0x45054001 (version field 4) and VERSION 0x0200 (Identification in the
 specification). Its configuration ``signoff/pamlico_tx_b.toml`` includes its
-own locked limits, with two goals that stay ceilings until RTL freeze: the
-release 1.0 die (7,980,500 um2) and release 1.2's workload power (81.7 mW).
+own locked limits, whose two goals are ceilings: the release 1.0 die
+(7,980,500 um2) and release 1.2's workload power (81.7 mW). Revision B's own
+goals, set at its freeze (RTL freeze, below), lie under them.
 
 Area changes
 ~~~~~~~~~~~~
@@ -849,3 +850,50 @@ rates, ideal clocks and wires estimated from placement (``make
 b-place-power``), reads 41.1 mW, 14.0 mW below the sign-off's figure on the
 routed trial, nearly all of it in the clock trees and the registers' clock
 power. Revision B's power goal therefore comes from the trial.
+
+RTL freeze
+~~~~~~~~~~
+
+Revision B's RTL is frozen as it stands at commit 51c9593; ``rtl/`` has not
+changed since. ``freeze/rtl-b.sha256`` lists every file of ``rtl/`` with its
+SHA-256, and ``make rtl-freeze-b`` checks the tree against it in CI (``make
+test-rtl-freeze-b`` shows it failing on a changed constant, a missing file
+and an added file). A later change of the RTL is an ECO on the frozen design.
+At the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Standard cells after synthesis
+     - 55,990 cells, 7,316 flops, 820,546 um2 (target 868,000)
+     - ``make b-synth``
+   * - Outline
+     - die 3,048.96 x 2,400.30 um (7,318,419 um2), core 2,308.80 x
+       1,659.42 um, 439 rows
+     - ``make b-floorplan``
+   * - Placed, with scan
+     - 2,470,910 um2 of cells and macros, eight chains of 902 and 903 flops
+     - ``make b-place``
+   * - Workload power, typical corner
+     - 55.09 mW on the routed trial (placed estimate 41.1 mW)
+     - ``make b-trial-power``, ``make b-place-power``
+   * - Timing on the routed trial, extracted
+     - met in every mode at both corners; skew at most 0.512 ns
+     - ``make b-trial``, ``make b-skew``
+   * - Testbench, coverage, mutants
+     - locked testbench passes; lines 98.6%, branches 97.6%; mutants 26 of
+       30 and 19 of 20 (with the extra testbench)
+     - run function-xbench
+   * - Unit testbenches
+     - 8 of 8 pass
+     - ``make unit-benches``
+
+The goals set at the freeze stand in ``signoff/pamlico_tx_b.common.toml``,
+beside the locked ceilings, which they tighten: the die at most 7,318,419
+um2, the outline above, and the workload power at most 57.8 mW, the trial's
+55.09 mW with 5% for what closing adds (hold and repair buffers, the ECO
+stage and fill). The plan's targets (868,000 um2 of cells, 7.77 mm2, 79.4
+mW) are met at the freeze with room to spare.

@@ -31,9 +31,9 @@ smaller die with lower power, to be released as 2.0. It reads IDCODE
 0x45054001 and VERSION 0x0200, and carries every area and power change of
 its plan, clock gates on 57.8% of the flops, and a transform that is built
 apart and held, so that a later change elsewhere rebuilds nothing in the
-multipliers. It is placed, not yet routed, and its RTL is not frozen
-(Status, below; [implementation plan](doc/plan.rst), section Revision B as
-built). The released sources are frozen in `releases/1.0/` and the ECO
+multipliers. Its RTL is frozen as it stands at commit 51c9593, after a
+trial through clock trees and routing on its own outline (Status, below;
+[implementation plan](doc/plan.rst), section Revision B as built). The released sources are frozen in `releases/1.0/` and the ECO
 patches in `eco/`, and every release is rebuilt from them.
 
 ## Targets and results
@@ -90,13 +90,16 @@ signoff` signed release 1.2 again with the same result (run
 release-1.2-main). The 230 inputs of the released rules are checked by their
 SHA-256 in CI.
 
-**Revision B (open, before RTL freeze).** The lock now holds the top
-testbench, its run list, the case data and revision B's limits, and the
-bench passes unchanged on revision B (symbol_cycles 4,201, bist_cycles
-10,271). Given release 1.2's IDCODE and VERSION it fails at those reads
-alone (CI). Revision B's RTL is that of commit 51c9593; the layout figures
-come from commit 4debbb4 (runs b-place-2 and b-trial-1), from the rules
-named:
+**Revision B: RTL frozen, layout open.** The RTL freeze is the RTL of
+commit 51c9593, declared once the trial through clock trees and routing
+held; `freeze/rtl-b.sha256` lists it and CI checks `rtl/` against the list.
+The lock holds the top testbench, its run list, the case data and revision
+B's limits, and the bench passes unchanged on revision B (symbol_cycles
+4,201, bist_cycles 10,271). Given release 1.2's IDCODE and VERSION it fails
+at those reads alone (CI). Revision B's own goals, set at the freeze, are
+the die at most 7,318,419 um2 and the workload power at most 57.8 mW (the
+trial's 55.09 mW and 5%), below the locked ceilings. The layout figures come
+from commit 4debbb4 (runs b-place-2 and b-trial-1), from the rules named:
 
 | Figure | Target | Revision B | Source |
 |---|---|---|---|
@@ -111,7 +114,8 @@ named:
 | Trial through clock trees and routing: setup and hold, slow and fast, extracted | met | met in every mode: func +0.262, bist +0.117, scan +0.369 ns; worst hold 0.000 ns (u_ob_ram2 port A, fast) | `make b-trial` |
 | Trial: skew per domain, every mode | 0.6 ns | clk_core 0.322, clk_tck 0.512, clk_sample 0.236, clk_mac 0.087 ns | `make b-skew` |
 | Trial: router and antenna violations | none | 0 and 0 | `make b-route` |
-| Workload power, typical corner | 79.4 mW | 55.09 mW on the trial (sign-off power check) | `make b-trial-power` |
+| Workload power, typical corner | 79.4 mW | 55.09 mW on the trial (sign-off power check); 41.1 mW placed estimate | `make b-trial-power`, `make b-place-power` |
+| Coverage, mutants | 90%; 85% and 70% | 98.6% and 97.6%; 26 of 30 (86.7%) and 19 of 20 with the extra testbench, 25 of 30 with the locked one alone (run function-xbench) | sign-off |
 
 **Open.** Release 1.2 is SIGNOFF OPEN, not signed off. The sign-off
 command's equivalence check leaves the products of FFT multiplier lanes 0
@@ -129,16 +133,20 @@ but for 11 pins on the 13 ECO nets, and no transform register's cone reaches
 them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref)
 fails on that item alone, since a release allows nothing open.
 
-Open on revision B: the RTL freeze itself, the goals, and the mutant bar
-(25 of 30 on the locked testbench, against 26). The chip's synthesis misses
-its estimate by 1.32 ns inside the held transform, which placement repairs
-(the trial meets every mode). The clock gates' saving is read from the
-trial's power against release 1.2's (about 15.2 mW), since revision B was
-not built without them, and the duty script does not read a gated netlist
-yet. The trial has no ECO stage, fill, GDS, DRC, LVS or drop analysis, and
-its fast-corner hold at u_ob_ram2's port A is 0.000 ns. The top testbench's
-runs take about 60 to 76 s together, over the 40 s that the sign-off command
-suggests for gate-level and mutant runs.
+Open on revision B: its layout to sign-off (an ECO stage, fill, GDS, DRC,
+LVS and drop analysis, none run on the trial; the trial's fast-corner hold
+at u_ob_ram2's port A is 0.000 ns). At a release the sign-off counts only
+the locked testbench for mutants, which catches 25 of 30 (83.3%), so a
+release run of revision B would fail that item; the extra testbench in
+`tests/extra/` brings it to 26, and the other four survivors are not
+reachable at the pins by any behaviour that the specification rules on
+(implementation plan). The clock gates' saving is read from the trial's
+power against release 1.2's (about 15.2 mW), since revision B was not built
+without them, and the duty script stops on a gated netlist. The chip's
+synthesis misses its estimate by 1.32 ns inside the held transform, which
+placement repairs. The top testbench's runs take about 60 to 76 s together,
+over the 40 s that the sign-off command suggests for gate-level and mutant
+runs.
 
 Known weaknesses:
 
@@ -184,8 +192,10 @@ Known weaknesses:
 
 The landing check is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the reference model and schedule model, a regeneration check of
-the test cases, the check of the released inputs and its test, the sign-off
-command's lock, design, bench, coverage and mutants on revision B, the
+the test cases, the check of the released inputs and its test, the check
+of revision B's frozen RTL and its test, the sign-off command's lock,
+design, bench, coverage and mutants on revision B (with the extra
+testbench), the
 run-list comparison and the bench given release 1.2's identity (each with
 its failing test), the unit testbenches, lock, design and bench on the
 release 1.0 RTL and the release 1.1 and 1.2 patched copies, the start proof,
@@ -210,6 +220,9 @@ delta, the cone check and the GDS shape comparison).
 | `make b-synth`, `make b-budgets`, `make b-mapping-trial` | revision B's synthesis (the transform alone, then the chip with it held), the transform's port budgets from the chip's paths, and the trial with one constant changed outside the transform |
 | `make b-place`, `make b-global-route`, `make b-check-floorplan`, `make b-halos`, `make b-picture` | revision B's floorplan, grid, placement with scan and global route, and its checks |
 | `make b-equivalence`, `make b-scan-sim`, `make b-four-state`, `make b-early` | on revision B's placed netlist: equivalence in two jobs, scan and four-state simulation, early sign-off |
+| `make b-cts`, `make b-route`, `make b-trial`, `make b-skew`, `make b-trial-picture` | revision B's freeze trial: clock trees, global and detailed routing, timing on extracted wires in every mode, the released skew check under revision B's constraints, and the routed picture |
+| `make b-trial-power`, `make b-place-power` | the sign-off's power check on the trial's routed layout with its tables by unit and class, and the placed estimate of the same netlist with that workload's activity |
+| `make rtl-freeze-b`, `make test-rtl-freeze-b` | `rtl/` against revision B's frozen list, and that check failing on a changed, missing and added file |
 | `make b-credit`, `make b-baseline`, `make enable-duty`, `make gated-share` | each change's area from its own cones against the baseline, the enable duty table (RTL before gating), and the share of flops behind a gate |
 | `make bench-1.0`, `make bench-1.1`, `make bench-1.2` | the top-level testbench through the sign-off command, on the frozen RTL and on the release 1.1 and 1.2 copies |
 | `make release-rebuild` | the released layouts rebuilt and compared with their manifests, without the sign-off (`GDS_BEFORE=path` adds the 1.2 GDS shape compare) |
