@@ -505,18 +505,32 @@ def read_power(path):
 class ClockPower:
     """Clock energy of an idle flop by cell type, and the clock tree's power per sink by clock rate."""
 
-    def __init__(self, run, cells):
+    def __init__(self, run, cells, full_rate=False):
         run = Path(run)
         power = read_power(run / "power" / "instances.tsv")
         pins = read_activity(run / "activity" / "activity.tcl")
         clocks_log = run / "power" / "clocks.log"
         try:
-            clock_cells = {line.split()[2] for line in clocks_log.read_text().splitlines()
-                           if line.startswith("GROUP clock ")}
+            log_lines = clocks_log.read_text().splitlines()
         except OSError as error:
             fail(f"cannot read {clocks_log}: {error}")
+        clock_cells = {line.split()[2] for line in log_lines if line.startswith("GROUP clock ")}
         if not clock_cells:
             fail(f"no clock cells in {clocks_log}")
+
+        # Behind a gate, a flop's internal power also holds its data pin's energy, which
+        # becomes large per clock edge where the gate passes few edges. A gated design
+        # therefore takes the idle flops' energy from flops on clocks at their full rate.
+        full_rates = []
+        if full_rate:
+            for line in log_lines:
+                if line.startswith("CLOCK "):
+                    try:
+                        full_rates.append(2 / float(line.split()[2]))
+                    except (IndexError, ValueError):
+                        fail(f"cannot read the clock line of {clocks_log}: {line[:80]}")
+            if not full_rates:
+                fail(f"no clock periods in {clocks_log}")
 
         energies = defaultdict(list)
         self.cell_of = {}
@@ -528,10 +542,12 @@ class ClockPower:
             output = pins.get(f"{instance}.Q")
             if clock is None or output is None:
                 continue
+            if full_rates and not any(abs(clock[0] - rate) < 0.01 * rate for rate in full_rates):
+                continue
             if clock[0] > 0 and output[0] == 0:
                 energies[cell].append(internal / (clock[0] / 2))
         if not energies:
-            fail(f"no idle flops with a running clock in {run}")
+            fail(f"no idle flops with a running clock{' at its full rate' if full_rate else ''} in {run}")
         self.energy = {cell: statistics.median(values) for cell, values in energies.items()}
         self.output_rate = {SUFFIX.sub("", instance): pins.get(f"{instance}.Q", (None,))[0]
                             for instance in power}
@@ -544,10 +560,15 @@ class ClockPower:
             if instance in clock_cells:
                 rates[instance] = max(rates[instance], rate)
         self.tree = defaultdict(float)
+        self.gate_tree = defaultdict(float)
+        self.gate_sinks = Counter()
         for instance in clock_cells:
             cell = power.get(instance, (None,))[0]
             if cell in cells and not cells[cell].flop and rates[instance] > 0:
                 self.tree[round(rates[instance], -4)] += power[instance][2]
+                if cell == GATE_CELL:
+                    self.gate_tree[round(rates[instance], -4)] += power[instance][2]
+                    self.gate_sinks[round(rates[instance], -4)] += 1
         self.sinks = Counter()
         for pin, (rate, _) in pins.items():
             instance, _, name = pin.rpartition(".")
@@ -559,13 +580,17 @@ class ClockPower:
             fail(f"the power run has no idle {cell} flop to take its clock power from")
         return self.energy[cell]
 
-    def tree_share(self, frequency):
-        """Clock tree power per sink at the rate nearest this clock's, in W."""
+    def tree_share(self, frequency, gates_as_sinks=False):
+        """Clock tree power per sink at the rate nearest this clock's, in W. With gates_as_sinks,
+        the clock gates at that rate count as the tree's sinks and their own power is left out."""
         rate = 2 * frequency
         near = [key for key in self.tree if abs(key - rate) < 0.01 * rate]
         if not near:
             return None
         key = near[0]
+        if gates_as_sinks:
+            sinks = self.sinks[key] + self.gate_sinks[key]
+            return (self.tree[key] - self.gate_tree[key]) / sinks if sinks and self.tree[key] > self.gate_tree[key] else None
         return self.tree[key] / self.sinks[key] if self.sinks[key] else None
 
 
@@ -685,6 +710,209 @@ def synthesized_flops(path, cells):
     return flops
 
 
+# the gated design: one row for each clock gate
+
+def gated_report(args, design, groups, unused, rate, activity, clock_root, duration, clock_power, gate, flop_pin,
+                 synth_flops, widths):
+    """Tables of a design with its clock gates in place, as RST text."""
+    gates = {name: cell for name, cell in design.cells.items() if cell["type"] == GATE_CELL}
+    if not gates:
+        fail(f"no {GATE_CELL} in {args.design}")
+    gate_of = {cell["connections"]["GCLK"][0]: name for name, cell in gates.items()}
+
+    # Each gate passes a share of its root clock's cycles, read from the toggles of its output.
+    # A gate behind another one saves only the cycles that its parent passes and it stops.
+    seconds = duration * 1e-12
+    info = {}
+    for name, cell in gates.items():
+        connections = cell["connections"]
+        parent = gate_of.get(connections["CLK"][0])
+        clock_name, _, root_bit = clock_root(connections["GCLK"][0])
+        root_rate = rate(root_bit)
+        _, one, unknown, changes = activity(connections["GATE"][0])
+        _, test_one, test_unknown, _ = activity(connections["SCE"][0])
+        if test_one + test_unknown > 0:
+            fail(f"the test enable of {name} is active for {(test_one + test_unknown) / 1000:,.0f} ns of the workload")
+        info[name] = {"parent": parent, "clock": clock_name, "root_rate": root_rate,
+                      "share": rate(connections["GCLK"][0]) / root_rate if root_rate > 0 else 0.0,
+                      "enable_duty": (one + unknown) / duration, "enable_rate": changes / seconds,
+                      "unit": unit_of(name.rsplit(".", 2)[0] + ".cell"), "bits": []}
+    for name, entry in info.items():
+        parent_share = info[entry["parent"]]["share"] if entry["parent"] else 1.0
+        entry["parent_share"] = parent_share
+        # A latch-based gate passes a cycle exactly when its enable is high at the clock's fall.
+        if entry["root_rate"] > 0 and entry["share"] > min(entry["enable_duty"], parent_share) + 0.01:
+            fail(f"{name} passes {entry['share']:.3f} of its clock's cycles, more than its enable's duty "
+                 f"{entry['enable_duty']:.3f} or its parent's share {parent_share:.3f} allows")
+        if not entry["parent"] and entry["root_rate"] > 0 and abs(entry["share"] - entry["enable_duty"]) > 0.01:
+            fail(f"{name} passes {entry['share']:.3f} of its clock's cycles against its enable's duty "
+                 f"{entry['enable_duty']:.3f}")
+
+    ungated = []
+    for (unit, clock_bit, _, polarity), group in groups.items():
+        bits = [bit for bit in group["bits"] if base_name(bit) not in unused]
+        if not bits:
+            continue
+        if clock_bit in gate_of:
+            info[gate_of[clock_bit]]["bits"].extend(bits)
+        else:
+            ungated.append((unit, clock_bit, polarity, group, bits))
+
+    def energy(bits):
+        return sum(clock_power.flop_energy(clock_power.cell_of.get(bit, DEFAULT_FLOP)) for bit in bits)
+
+    def tree_share(frequency):
+        share = clock_power.tree_share(frequency, gates_as_sinks=True)
+        if share is None:
+            fail(f"the power run has no clock tree at {frequency / 1e6:.1f} MHz")
+        return share
+
+    # A flop changes at most once in a cycle that its gate passes, so the power run's own
+    # toggles of the same flops bound each share from below.
+    busier = []
+    compared = 0
+
+    def check_rates(bits, frequency, duty, label):
+        nonlocal compared
+        rates = [clock_power.output_rate.get(bit) for bit in bits]
+        rates = [value for value in rates if value is not None]
+        if rates and max(rates) / frequency > duty + 0.01:
+            busier.append((max(rates) / frequency, duty, label))
+        compared += len(rates)
+
+    # A clock at rate zero in the workload saves and costs nothing, and needs no tree.
+    gate_rows = []
+    for name, entry in info.items():
+        bits = entry["bits"]
+        frequency = entry["root_rate"]
+        saving = cost = 0.0
+        if frequency > 0:
+            passed = entry["share"] / entry["parent_share"] if entry["parent_share"] > 0 else 0.0
+            saving = energy(bits) * frequency * (entry["parent_share"] - entry["share"])
+            cost = gate.cost(frequency * entry["parent_share"], passed, len(bits) * flop_pin, entry["enable_rate"],
+                             tree_share(frequency) * entry["parent_share"])
+            check_rates(bits, frequency, entry["share"], f"{bits[0] if bits else name} behind {name}")
+        gate_rows.append({"name": name, "unit": entry["unit"], "registers": ranges(bits), "clock": entry["clock"],
+                          "parent": entry["parent"], "flops": len(bits), "duty": entry["enable_duty"],
+                          "share": entry["share"], "saving": saving, "cost": cost})
+
+    group_rows = []
+    for unit, clock_bit, polarity, group, bits in ungated:
+        clock_name, _, _ = clock_root(clock_bit)
+        frequency = rate(clock_bit)
+        enable_bit = group["enable"]
+        if enable_bit is None:
+            duty, enable_rate = 1.0, 0.0
+        else:
+            zero, one, unknown, changes = activity(enable_bit)
+            duty = ((one if polarity else zero) + unknown) / duration
+            enable_rate = changes / seconds
+        saving = cost = 0.0
+        if frequency > 0:
+            saving = energy(bits) * frequency * (1 - duty)
+            cost = gate.cost(frequency, duty, len(bits) * flop_pin, enable_rate, tree_share(frequency))
+            check_rates(bits, frequency, duty, bits[0])
+        group_rows.append({"unit": unit, "registers": ranges(bits), "clock": clock_name, "flops": len(bits),
+                           "duty": duty if enable_bit is not None else None, "net": saving - cost,
+                           "worth": enable_bit is not None and saving > cost})
+
+    if compared < synth_flops / 2:
+        fail(f"only {compared:,} flops of the gates and groups have output toggles in {args.power_run}")
+    if busier:
+        busier.sort(reverse=True)
+        share, duty, label = busier[0]
+        fail(f"{len(busier)} gates or groups hold a flop that changes more often than its clock or enable allows, "
+             f"such as {label} ({share:.3f} changes per cycle against {duty:.3f})")
+
+    gate_rows.sort(key=lambda row: -(row["saving"] - row["cost"]))
+    group_rows.sort(key=lambda row: -row["net"])
+    gated_flops = sum(row["flops"] for row in gate_rows)
+    total_flops = gated_flops + sum(row["flops"] for row in group_rows)
+    saving = sum(row["saving"] for row in gate_rows)
+    cost = sum(row["cost"] for row in gate_rows)
+    worth = [row for row in group_rows if row["worth"]]
+
+    def local(text, unit):
+        return re.sub(r"^(u_core\.)?" + re.escape(unit) + r"\.", "", text)
+
+    def short(names, unit, limit=3):
+        texts = [local(name, unit) for name in names]
+        return ", ".join(texts[:limit]) + (f" and {len(texts) - limit} more" if len(texts) > limit else "")
+
+    def microwatts(value):
+        return f"{value * 1e6:.1f}"
+
+    lines = []
+    for row in gate_rows:
+        clock = row["clock"] + (f" ({local(row['parent'], row['unit']).removesuffix('.u_cell')})" if row["parent"] else "")
+        lines.append((f"``{row['unit']}``", local(row["name"], row["unit"]).removesuffix(".u_cell"),
+                      short(row["registers"], row["unit"]), clock, f"{row['flops']:,}", f"{row['duty']:.3f}",
+                      f"{row['share']:.3f}", microwatts(row["saving"]), microwatts(row["cost"]),
+                      microwatts(row["saving"] - row["cost"])))
+    gate_table = rst_table(("Unit", "Gate", "Registers", "Clock", "Flops", "Enable duty", "Cycles passed",
+                            "Saving (uW)", "Cost (uW)", "Net (uW)"), lines,
+                           ("Total", f"{len(gate_rows)}", "", "", f"{gated_flops:,}", "", "", microwatts(saving),
+                            microwatts(cost), microwatts(saving - cost)), {4, 5, 6, 7, 8, 9})
+
+    lines = [(f"``{row['unit']}``", short(row["registers"], row["unit"]), row["clock"], f"{row['flops']:,}",
+              "every cycle" if row["duty"] is None else f"{row['duty']:.3f}", microwatts(row["net"]),
+              "yes" if row["worth"] else "") for row in group_rows]
+    group_table = rst_table(("Unit", "Registers", "Clock", "Flops", "Duty", "Net if gated (uW)", "Worth a gate"),
+                            lines, ("Total", "", "", f"{total_flops - gated_flops:,}", "",
+                                    microwatts(sum(row["net"] for row in worth)), f"{len(worth)}"), {3, 4, 5})
+
+    units = defaultdict(lambda: [0, 0, 0, 0.0, 0])
+    for row in gate_rows:
+        entry = units[row["unit"]]
+        entry[0] += row["flops"]
+        entry[1] += 1
+        entry[2] += row["flops"]
+        entry[3] += row["saving"] - row["cost"]
+    for row in group_rows:
+        units[row["unit"]][0] += row["flops"]
+        units[row["unit"]][4] += 1 if row["worth"] else 0
+    lines = [(f"``{unit}``", f"{flops:,}", f"{count:,}", f"{behind:,}", f"{net * 1e3:.3f}", f"{left:,}")
+             for unit, (flops, count, behind, net, left) in sorted(units.items(), key=lambda item: -item[1][3])]
+    by_unit = rst_table(("Unit", "Flops", "Gates", "Flops gated", "Net saving (mW)", "Groups worth a gate"), lines,
+                        ("Total", f"{total_flops:,}", f"{len(gate_rows):,}", f"{gated_flops:,}",
+                         f"{(saving - cost) * 1e3:.3f}", f"{len(worth)}"), {1, 2, 3, 4, 5})
+
+    count, trimmed, design_counts = widths
+    nested = sum(1 for row in gate_rows if row["parent"])
+    energies = ", ".join(f"{cell} {value * 1e15:.1f} fJ ({clock_power.idle_counts[cell]:,} idle flops)"
+                         for cell, value in sorted(clock_power.energy.items()))
+    notes = [f"{len(gate_rows)} clock gates hold {gated_flops:,} of {total_flops:,} flops "
+             f"({100 * gated_flops / total_flops:.1f}%), and save an estimated {(saving - cost) * 1e3:.3f} mW in "
+             f"the workload, {saving * 1e3:.3f} mW of the flops' clock power less {cost * 1e3:.3f} mW that the "
+             f"gates cost. {synth_flops:,} flops in {args.synth}, every register of which is in a row.",
+             f"{len(group_rows)} groups without a gate hold {total_flops - gated_flops:,} flops; {len(worth)} of them "
+             f"would save more than a gate costs, {sum(row['net'] for row in worth) * 1e3:.3f} mW in all.",
+             f"Clock energy of an idle flop, per cycle, from the flops on clocks at their full rate in "
+             f"{args.power_run}: {energies}.",
+             "The enable duty is the share of the run in which the gate's enable is high. Cycles passed is the "
+             "share of its root clock's cycles in which the gate's output runs, from the toggles of that output; "
+             "the saving and the cost take this share.",
+             f"A gate behind another one ({nested} here, named by the parent in the clock column) saves the cycles "
+             f"that its parent passes and it stops, and costs its parent's share of one sink of the tree.",
+             f"A gate costs its clock pin's energy in every cycle of its parent clock ({gate.clock_energy * 1e15:.1f} "
+             f"fJ) and its output's in passed cycles, from the typical Liberty at {args.clock_slew} ns slew and the "
+             f"flops' clock pins as load, one sink's share of its root clock's tree in the power run "
+             f"({clock_power.tree_share(115e6, gates_as_sinks=True) * 1e6:.2f} uW at 115 MHz, the gates counted "
+             f"as sinks and their own power left out), and a {ENABLE_CELL} with the gate's enable pin at the "
+             f"enable's toggle rate. The saving leaves out the tree below each gate, as the plan's table did.",
+             f"No flop changes more often than its gate or group allows, by the output toggles of {compared:,} "
+             f"flops of the same names in the power run."]
+    if unused:
+        notes.append(f"Left out as removed by synthesis: {', '.join(sorted(unused))} "
+                     f"({sum(design_counts[name] for name in unused)} flops).")
+    if count:
+        notes.append(f"{count} registers are {trimmed} bits wider in the front end than in synthesis, which "
+                     f"trimmed constant bits; the rows count the front end's bits.")
+    comment = f".. made by scripts/enable_duty.py{' (' + args.command + ')' if args.command else ''}"
+    return (f"{comment}\n\nBy unit\n\n{by_unit}\n\nClock gates\n\n{gate_table}\n\nGroups without a gate\n\n"
+            f"{group_table}\n\n" + "\n".join(notes) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("design", help="the front end's netlist with registers and enables (JSON)")
@@ -698,6 +926,8 @@ def main():
     parser.add_argument("--clock-slew", type=float, default=0.1, help="clock slew at the gate, ns")
     parser.add_argument("--command", default="", help="the command to name in the table's comment line")
     parser.add_argument("--output", help="write the tables here as well")
+    parser.add_argument("--gated", action="store_true",
+                        help="a design with its clock gates in place: one row for each gate and each ungated group")
     args = parser.parse_args()
 
     cells = {}
@@ -706,7 +936,7 @@ def main():
     design = Design(args.design)
     duration, nets = read_saif(args.saif, args.scope)
     synth = synthesized_flops(args.synth, cells)
-    clock_power = ClockPower(args.power_run, cells)
+    clock_power = ClockPower(args.power_run, cells, full_rate=args.gated)
     gate = GateCost(args.liberty[0], args.clock_slew)
     rtl_text = Source(args.rtl)
     flop_pin = float(re.search(r"\bcapacitance\s*:\s*([\d.]+)",
@@ -720,7 +950,8 @@ def main():
         fail(f"no activity for net {names[0] if names else bit} in {args.saif}")
 
     def clock_root(bit):
-        """The clock net at the root (a pad, a divider register) and whether a gate lies between."""
+        """The clock net at the root (a pad, a divider register), whether a gate lies between, and
+        the clock net ahead of the gates."""
         gated = False
         for _ in range(8):
             driver = design.drivers.get(bit)
@@ -731,11 +962,13 @@ def main():
                 gated = True
                 bit = cell["connections"]["CLK"][0]
                 continue
-            if cell["type"].startswith("sg13g2_IOPad"):
-                bit = cell["connections"]["pad"][0]
             break
+        parent = bit
+        driver = design.drivers.get(bit)
+        if driver is not None and design.cells[driver[0]]["type"].startswith("sg13g2_IOPad"):
+            bit = design.cells[driver[0]]["connections"]["pad"][0]
         names = [name for name in design.names.get(bit, []) if "$" not in name]
-        return (min(names, key=len) if names else f"net {bit}"), gated
+        return (min(names, key=len) if names else f"net {bit}"), gated, parent
 
     # registers by group
     known = {base_name(name) for name in synth}
@@ -781,12 +1014,23 @@ def main():
     widths = [name for name in design_counts if name in synth_counts and design_counts[name] != synth_counts[name]]
     trimmed = sum(design_counts[name] - synth_counts[name] for name in widths)
 
+    def rate(bit):
+        return activity(bit)[3] / 2 / (duration * 1e-12)
+
+    if args.gated:
+        text = gated_report(args, design, groups, unused, rate, activity, clock_root, duration, clock_power, gate,
+                            flop_pin, len(synth), (len(widths), trimmed, design_counts))
+        print(text, end="")
+        if args.output:
+            Path(args.output).write_text(text)
+        return
+
     rows = []
     busier = []
     compared = 0
     for (unit, clock_bit, _, polarity), group in groups.items():
         enable_bit = group["enable"]
-        clock_name, gated = clock_root(clock_bit)
+        clock_name, gated, parent_bit = clock_root(clock_bit)
         zero, one, unknown, toggles = activity(clock_bit)
         frequency = toggles / 2 / (duration * 1e-12)
         if enable_bit is None:
@@ -806,9 +1050,12 @@ def main():
         else:
             energy = 0.0
         saving = energy * frequency * (1 - duty)
-        share = clock_power.tree_share(frequency) if frequency > 0 else 0.0
+        # A gated clock has no tree of its own at its workload rate: the gate is a sink of its
+        # parent clock's tree.
+        tree_rate = rate(parent_bit) if gated and frequency > 0 else frequency
+        share = clock_power.tree_share(tree_rate) if frequency > 0 else 0.0
         if share is None:
-            fail(f"the power run has no clock tree at {frequency / 1e6:.1f} MHz")
+            fail(f"the power run has no clock tree at {tree_rate / 1e6:.1f} MHz")
         cost = gate.cost(frequency, duty, flops * flop_pin, enable_rate, share) if frequency > 0 else 0.0
         choose = enable_bit is not None and not gated and saving > cost
         if frequency > 0:
