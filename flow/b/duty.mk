@@ -43,6 +43,29 @@ test-enable-duty: $(DUTY_DESIGN) $(DUTY_SAIF) $(MAIN_SYNTH)
 	python3 tests/test_enable_duty.py --design $(DUTY_DESIGN) --saif $(DUTY_SAIF) --synth $(MAIN_SYNTH) \
 	  --power-run $(DUTY_POWER_RUN) --liberty $(DUTY_LIBERTY) --rtl $(MAIN_RTL) --removed $(DUTY_REMOVED)
 
+# The gated design's table: the same front end and workload run on the RTL
+# as it stands, one row for each clock gate and each group without one, and
+# the flops' clock energy and tree share from the trial's routed netlist and
+# its power run. The plan's table above was made from the RTL before gating
+# and is kept as that record. On the gated RTL, make enable-duty would list
+# the groups still without a gate, and rewrite it.
+DUTY_GATED_DOC := doc/enable_duty_gated.rst
+DUTY_GATED_SYNTH ?= $(B_BUILD)/trial/pamlico_tx.v
+DUTY_GATED_POWER_RUN ?= $(B_TRIAL_POWER)
+
+.PHONY: enable-duty-gated test-enable-duty-gated
+
+enable-duty-gated: $(DUTY_DESIGN) $(DUTY_SAIF)
+	python3 scripts/enable_duty.py $(DUTY_DESIGN) --gated --saif $(DUTY_SAIF) --synth $(DUTY_GATED_SYNTH) \
+	  --power-run $(DUTY_GATED_POWER_RUN) --liberty $(DUTY_LIBERTY) --rtl $(MAIN_RTL) --removed $(DUTY_REMOVED) \
+	  --command "make enable-duty-gated" --output $(DUTY_GATED_DOC) > $(DUTY_DIR)/enable_duty_gated.log \
+	  || { tail -n 5 $(DUTY_DIR)/enable_duty_gated.log; exit 1; }
+	grep -h "clock gates hold\|groups without a gate" $(DUTY_GATED_DOC)
+
+test-enable-duty-gated: $(DUTY_DESIGN) $(DUTY_SAIF)
+	python3 tests/test_enable_duty.py --gated --design $(DUTY_DESIGN) --saif $(DUTY_SAIF) --synth $(DUTY_GATED_SYNTH) \
+	  --power-run $(DUTY_GATED_POWER_RUN) --liberty $(DUTY_LIBERTY) --rtl $(MAIN_RTL) --removed $(DUTY_REMOVED)
+
 include tools/duty.mk
 
 # Share of flops behind a clock gate in the main line's synthesis; a
