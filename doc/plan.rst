@@ -667,9 +667,11 @@ Total                          7,314  4,231  57.8%
 150 gates now cover 57.8% of the flops (8.8% before). The transform's
 datapath registers load almost every cycle, and its multiplier lanes stay
 ungated so that no enable sits on the latest paths. The saving measured on
-the freeze trial (below) is about 15.2 mW. The duty script itself does not
-yet read a gated netlist (it stops on the gated clocks' rates), so the table
-stays the one measured before gating.
+the freeze trial (below) is about 15.2 mW. The table above stays the one
+measured before gating. The same measurement on the gated RTL (``make
+enable-duty-gated``, record enable-duty-gated) gives one row for each gate
+and estimates 15.47 mW net for the 150 gates, 1.0 mW of it in the memory
+test, and 34 groups still without a gate that would save 0.51 mW.
 
 Gate enables that read data crossing between clk_core and clk_sample (two
 gates in out_reader that read out_copy's held symbol descriptor) are bounded

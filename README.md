@@ -223,7 +223,7 @@ delta, the cone check and the GDS shape comparison).
 | `make b-cts`, `make b-route`, `make b-trial`, `make b-skew`, `make b-trial-picture` | revision B's freeze trial: clock trees, global and detailed routing, timing on extracted wires in every mode, the released skew check under revision B's constraints, and the routed picture |
 | `make b-trial-power`, `make b-place-power` | the sign-off's power check on the trial's routed layout with its tables by unit and class, and the placed estimate of the same netlist with that workload's activity |
 | `make rtl-freeze-b`, `make test-rtl-freeze-b` | `rtl/` against revision B's frozen list, and that check failing on a changed, missing and added file |
-| `make b-credit`, `make b-baseline`, `make enable-duty`, `make gated-share` | each change's area from its own cones against the baseline, the enable duty table (RTL before gating), and the share of flops behind a gate |
+| `make b-credit`, `make b-baseline`, `make enable-duty`, `make enable-duty-gated`, `make gated-share` | each change's area from its own cones against the baseline, the enable duty table (RTL before gating) and the gated RTL's table of clock gates, and the share of flops behind a gate |
 | `make bench-1.0`, `make bench-1.1`, `make bench-1.2` | the top-level testbench through the sign-off command, on the frozen RTL and on the release 1.1 and 1.2 copies |
 | `make release-rebuild` | the released layouts rebuilt and compared with their manifests, without the sign-off (`GDS_BEFORE=path` adds the 1.2 GDS shape compare) |
 | `make release-inputs`, `make release-inputs-list` | the inputs of the released rules against `releases/inputs.sha256`, and the list written again |
