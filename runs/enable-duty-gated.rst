@@ -106,15 +106,17 @@ plan did not list.
 Bad inputs
 ----------
 
-``make test-enable-duty-gated`` gives the gated table the eleven bad inputs
-of the plan's test, a power run without clk_core's tree among them, and
-eight of the gated design's own. Each stops the table with its message, and
+``make test-enable-duty-gated`` gives the gated table the twelve bad inputs
+of the plan's test, two of them new (a power run without clk_core's tree
+and one whose instance names match no register), and eight of the gated
+design's own. Each stops the table with its message, and
 the good inputs still write it:
 
 .. code-block:: text
 
     every net's levels swapped: fails as it must (enable_duty: the test enable of u_core.u_chan_intlv.g_queue[0].u_entry_gate.u_cell is active for 1,846,487 ns of the workload)
     power run without idle flops: fails as it must (enable_duty: no idle flops with a running clock at its full rate in .../busy)
+    power run of other instance names: fails as it must (enable_duty: only 0 flops of the gates and groups have output toggles in .../renamed)
     power run without clk_core's tree: fails as it must (enable_duty: the power run has no clock tree at 115.0 MHz)
     test enable active in the workload: fails as it must (enable_duty: the test enable of u_core.u_chan_intlv.g_queue[0].u_entry_gate.u_cell is active for 1 ns of the workload)
     a gate passing every cycle against its enable: fails as it must (enable_duty: u_core.u_mapper.u_word_gate.u_cell passes 1.000 of its clock's cycles, more than its enable's duty 0.005 or its parent's share 1.000 allows)
@@ -125,7 +127,7 @@ the good inputs still write it:
     power run with the gates alone as clock cells: fails as it must (enable_duty: the power run has no clock tree at 115.0 MHz)
     design without a clock gate: fails as it must (enable_duty: no sg13g2_slgcp_1 in .../no_gates.json)
     good inputs: table written
-    enable duty: 0 of 20 cases wrong
+    enable duty: 0 of 21 cases wrong
 
 With the levels swapped the test enable goes high first, so that case stops
 on the new check and not on the flops' toggles as in the plan's test.
@@ -134,8 +136,8 @@ The plan's table was rebuilt from its original inputs (the front end's
 netlist and workload activity of the RTL before gating, kept from that
 run, its synthesis, release 1.0's power run and the removed list of that
 time) in a copy of that RTL, with the changed script. It is byte-equal to
-``doc/enable_duty.rst``, and the plan's test on those inputs gives 0 of 12
-cases wrong, the power run without clk_core's tree included.
+``doc/enable_duty.rst``, and the plan's test on those inputs gives 0 of 13
+cases wrong, both new cases included.
 
 Not checked
 -----------

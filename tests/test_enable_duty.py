@@ -17,12 +17,14 @@ def run(args, design, saif, synth, power_run):
     return subprocess.run(command + (["--gated"] if args.gated else []), capture_output=True, text=True)
 
 
-def power_copy(folder, source, activity_text=None, activity=True, clocks_text=None):
-    """A power run folder with its tables linked, its activity linked, replaced or left out, and its clock
-    groups linked or replaced."""
+def power_copy(folder, source, activity_text=None, activity=True, clocks_text=None, instances_text=None):
+    """A power run folder with its tables linked or replaced, and its activity linked, replaced or left out."""
     (folder / "power").mkdir(parents=True)
     (folder / "activity").mkdir()
-    (folder / "power" / "instances.tsv").symlink_to(Path(source, "power", "instances.tsv").resolve())
+    if instances_text is None:
+        (folder / "power" / "instances.tsv").symlink_to(Path(source, "power", "instances.tsv").resolve())
+    else:
+        (folder / "power" / "instances.tsv").write_text(instances_text)
     if clocks_text is None:
         (folder / "power" / "clocks.log").symlink_to(Path(source, "power", "clocks.log").resolve())
     else:
@@ -158,6 +160,12 @@ def main():
              dict(power_run=power_copy(scratch / "busy", args.power_run,
                                        "\n".join(re.sub(r"\{0 ", "{1 ", line) for line in lines))),
              "no idle"),
+            ("power run of other instance names",
+             dict(power_run=power_copy(scratch / "renamed", args.power_run, activity_text.replace("(u_core.", "(u_chip."),
+                                       clocks_text=clocks_text.replace(" u_core.", " u_chip."),
+                                       instances_text=Path(args.power_run, "power", "instances.tsv").read_text()
+                                       .replace("\nu_core.", "\nu_chip."))),
+             "output toggles in"),
             ("power run without clk_core's tree",
              dict(power_run=power_copy(scratch / "no_tree", args.power_run, clocks_text=no_tree)),
              "no clock tree at 115.0 MHz"),
