@@ -142,7 +142,8 @@ release run of revision B would fail that item; the extra testbench in
 reachable at the pins by any behaviour that the specification rules on
 (implementation plan). The clock gates' saving is read from the trial's
 power against release 1.2's (about 15.2 mW), since revision B was not built
-without them, and the duty script stops on a gated netlist. The chip's
+without them; the duty model on the gated RTL estimates 15.47 mW (`make
+enable-duty-gated`). The chip's
 synthesis misses its estimate by 1.32 ns inside the held transform, which
 placement repairs. The top testbench's runs take about 60 to 76 s together,
 over the 40 s that the sign-off command suggests for gate-level and mutant
