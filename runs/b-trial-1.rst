@@ -17,6 +17,10 @@ build/signoff/b-trial-power`` (``make b-trial-power`` runs the same and its
 tables). Clock trees took about four minutes, routing two (detailed routing
 106 s), the extraction and reports half a minute, the power check 368 s.
 
+The stages repeat exactly at four threads: a second run from the same
+synthesis in another build folder, on other cores, wrote the same placement,
+tree and trial summaries and a routed DEF equal byte for byte.
+
 Timing
 ------
 
