@@ -55,16 +55,3 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan swap, the eight chains and their lockup latches are added during placement; functional mode holds scan_en and test_mode low, and test_mode then keeps the scan outputs off dac_data[7:0]"
-
-# Revision B's own goals from its RTL freeze, below the locked ceilings: the
-# outline that the floorplan script gives on the frozen synthesis
-# (3,048.96 x 2,400.30 um), and the freeze trial's workload power (55.09 mW,
-# sign-off power check on the routed trial, run b-trial-1) with 5% for what
-# closing adds (hold and repair buffers, the ECO stage, fill)
-[[goal]]
-figure = "die_area_um2"
-max = 7318419
-
-[[goal]]
-figure = "power_mw"
-max = 57.8

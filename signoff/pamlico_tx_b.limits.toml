@@ -122,15 +122,14 @@ figure = "signal_wire_above_metal5_um"
 value = "wire_length_um - wire_length_Metal1_um - wire_length_Metal2_um - wire_length_Metal3_um - wire_length_Metal4_um - wire_length_Metal5_um"
 max = 5.0
 
-# die outline: at most release 1.0's (2,990.40 by 2,668.68 um) until
-# revision B's own, from 54% utilization outside macros, halos and the
-# notch, is set at its RTL freeze
+# die outline at RTL freeze: 54% utilization outside macros, halos and the
+# notch gives 3,048.96 by 2,400.30 um (439 rows)
 [[goal]]
 figure = "die_area_um2"
-max = 7980500
+max = 7318419
 
-# workload power at the typical corner: below release 1.2's 81.74 mW
-# until revision B's own is set at its RTL freeze
+# workload power at the typical corner: 55.09 mW on the routed freeze
+# trial, and 5% for hold and repair buffers, the ECO stage, fill and spares
 [[goal]]
 figure = "power_mw"
-max = 81.7
+max = 57.8
