@@ -112,6 +112,13 @@ while {[llength $loads] > 8} {
 }
 detailed_placement
 
+# spare cells
+# The released spare groups (flow/eco_spares.tcl), spread over the logic by
+# unit and tied low, go in ahead of the trees, so that clock and repair
+# buffers are placed round them and the next metal-only change finds them.
+source flow/eco_spares.tcl
+place_spare_groups $out/spares.txt
+
 # trees
 # IHP's Liberty allows a fanout of 8, clock nets included, so leaf clusters
 # hold 8 sinks at most. Skew is bounded at 0.5 ns, which leaves 0.1 ns of the

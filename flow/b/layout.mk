@@ -11,6 +11,10 @@ B_ROUTE_SUMMARY := $(B_BUILD)/global_route/summary.rpt
 B_CTS_DB := $(B_BUILD)/cts/pamlico_tx.odb
 B_ROUTE_DB := $(B_BUILD)/route/pamlico_tx.odb
 B_TRIAL_SUMMARY := $(B_BUILD)/trial/summary.rpt
+B_ECO_DB := $(B_BUILD)/eco/pamlico_tx.odb
+B_FINAL_DEF := $(B_BUILD)/final/pamlico_tx.def
+B_FINAL_GDS := $(B_BUILD)/final/pamlico_tx.gds
+B_FINAL_IMAGE := doc/layout-b.png
 B_DROP_REPORT := $(B_BUILD)/drop/drop.rpt
 B_CHECK_DIR := $(B_BUILD)/testsim
 B_EARLY_OUT := build/signoff/b-early
@@ -21,9 +25,11 @@ B_FLOORPLAN_INPUTS = $(B_NETLIST) $(B_SDC) $(B_TCL) flow/b/floorplan.tcl flow/pd
 B_PLACE_INPUTS = $(B_FLOORPLAN_DB) $(B_SDC) $(B_TCL) flow/scan.tcl flow/b/scan.tcl flow/b/timing.tcl flow/b/place.tcl
 B_ROUTE_INPUTS = $(B_PLACE_DEF) $(B_SDC) flow/settings.tcl flow/b/settings.tcl flow/b/global_route.tcl
 B_STAGE_TCL = $(B_TCL) flow/b/modes.tcl flow/reports.tcl
-B_CTS_INPUTS = $(B_PLACE_DEF) $(B_SDC) $(B_STAGE_TCL) flow/scan.tcl flow/b/scan.tcl flow/b/cts.tcl
+B_CTS_INPUTS = $(B_PLACE_DEF) $(B_SDC) $(B_STAGE_TCL) flow/scan.tcl flow/b/scan.tcl flow/eco_spares.tcl flow/b/cts.tcl
 B_DETAIL_INPUTS = $(B_CTS_DB) $(B_SDC) $(B_STAGE_TCL) flow/b/route.tcl
 B_TRIAL_INPUTS = $(B_ROUTE_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/trial_report.tcl
+B_ECO_INPUTS = $(B_ROUTE_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/eco.tcl
+B_FINAL_INPUTS = $(B_ECO_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/final.tcl
 
 .PHONY: b-cts b-route b-trial b-trial-power b-skew b-trial-picture b-floorplan b-place b-global-route b-check-floorplan b-test-floorplan-check b-halos b-picture b-tm2 b-drop-estimate \
   b-scan-sim b-four-state b-early
@@ -37,6 +43,20 @@ b-global-route: $(B_ROUTE_SUMMARY)
 b-cts: $(B_CTS_DB)
 b-route: $(B_ROUTE_DB)
 b-trial: $(B_TRIAL_SUMMARY)
+
+# Closure: the ECO stage on the routed database, the final database with
+# extracted timing, and the GDS with seal ring and fill, as the releases'
+.PHONY: b-eco b-final b-gds
+b-eco: $(B_ECO_DB)
+b-final: $(B_FINAL_GDS) $(B_FINAL_IMAGE)
+b-gds: $(B_FINAL_GDS)
+
+$(B_FINAL_GDS): $(B_FINAL_DEF) scripts/gds_merge.py scripts/density_fill.py
+	$(call finished_gds,$(B_BUILD)/final)
+
+$(B_FINAL_IMAGE): $(B_FINAL_GDS) $(B_FINAL_DEF) scripts/layout_picture.py
+	python3 scripts/layout_picture.py $(B_BUILD)/final/sealed.gds $(B_FINAL_DEF) $@ > $(B_BUILD)/final/picture.log 2>&1 \
+	  || { cat $(B_BUILD)/final/picture.log; exit 1; }
 
 # Sign-off's power check on the trial's routed layout, in a folder of its
 # own, and its tables by unit and class beside those of release 1.2
@@ -90,6 +110,12 @@ $(B_BUILD)/route/inputs.sha256: $(B_CTS_DB) flow-force
 
 $(B_BUILD)/trial/inputs.sha256: $(B_ROUTE_DB) flow-force
 	$(call content_stamp,$(B_TRIAL_INPUTS))
+
+$(B_BUILD)/eco/inputs.sha256: $(B_ROUTE_DB) flow-force
+	$(call content_stamp,$(B_ECO_INPUTS))
+
+$(B_BUILD)/final/inputs.sha256: $(B_ECO_DB) flow-force
+	$(call content_stamp,$(B_FINAL_INPUTS))
 
 $(B_BUILD)/drop/inputs.sha256: $(B_PLACE_DEF) flow-force
 	$(call content_stamp,$(B_PLACE_DEF) flow/settings.tcl flow/b/settings.tcl flow/b/drop_estimate.tcl)

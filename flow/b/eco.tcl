@@ -1,0 +1,69 @@
+# ECO stage of revision B: repair on the routed database, extracted as sign-off extracts
+
+source flow/b/settings.tcl
+source flow/checks.tcl
+source flow/extract.tcl
+set_thread_count $thread_count
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $build_dir/route/$design.odb
+set out $build_dir/eco
+file mkdir $out/before
+
+# extracted wires, 1.12 and 0.88 times the nominal capacitance
+read_corner_extraction $out/before/$design
+
+set_mode func
+set clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+source flow/b/modes.tcl
+add_test_modes
+source flow/reports.tcl
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+report_stage $out/before
+
+# The fillers make way while cells change.
+remove_fillers
+global_route -start_incremental
+
+# electrical
+# Sign-off extracts after this stage's routing, so 15% of each capacitance
+# and slew limit is kept in hand, as in the released ECO stage.
+repair_design -cap_margin 15 -slew_margin 15
+
+# setup
+# The margin covers the memory test's port-B reads into the reader's read
+# registers (+0.117 ns on the trial) and what the new routes of this stage
+# take back. Sizing down stays off, since it slows the transform's
+# multiplier paths to mend a few ends elsewhere (released ECO stage).
+repair_timing -setup -setup_margin 0.2 -skip_size_down
+
+# hold
+# The trial left the fast corner's worst hold at 0.000 ns, on u_ob_ram2's
+# port A data, after a margin of 0.05 ns on global routes. The margin here
+# is taken on extracted wires and leaves room for the incremental routes.
+repair_timing -hold -hold_margin 0.1
+
+# The router finishes the nets that changed and keeps the rest.
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 10
+filler_placement $filler_cells
+global_connect
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+
+check_placement -verbose
+check_antennas -report_file $out/antenna.rpt
+check_supplies
+write_db $out/$design.odb
+write_def $out/$design.def
