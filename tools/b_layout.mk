@@ -1,5 +1,8 @@
 # Rules of flow/b/layout.mk that run laypnr, pinned to the first THREADS cores
 
+B_ECO_INPUTS += tools/hooks/extract.tcl
+B_FINAL_INPUTS += tools/hooks/extract.tcl
+
 B_LAYPNR = B_NETLIST=$(B_NETLIST) taskset -c 0-$(shell expr $(THREADS) - 1) $(LAYPNR)
 
 $(B_FLOORPLAN_DB): $(B_BUILD)/floorplan/inputs.sha256
@@ -39,6 +42,19 @@ $(B_TRIAL_SUMMARY): $(B_BUILD)/trial/inputs.sha256
 	  $(B_LAYPNR) -exit flow/b/trial_report.tcl > $(B_BUILD)/trial/trial.log 2>&1 \
 	  || { tail -n 30 $(B_BUILD)/trial/trial.log; exit 1; }
 	cat $(B_TRIAL_SUMMARY)
+
+$(B_ECO_DB): $(B_BUILD)/eco/inputs.sha256
+	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
+	  $(B_LAYPNR) -exit flow/b/eco.tcl > $(B_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/eco/eco.log; exit 1; }
+	grep -h "^Violations left\|ANT-0002" $(B_BUILD)/eco/eco.log || true
+	cat $(B_BUILD)/eco/before/summary.rpt
+
+$(B_FINAL_DEF): $(B_BUILD)/final/inputs.sha256
+	PRE_EXTRACT_TCL=tools/hooks/extract.tcl \
+	  $(B_LAYPNR) -exit flow/b/final.tcl > $(B_BUILD)/final/final.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/final/final.log; exit 1; }
+	cat $(B_BUILD)/final/summary.rpt
 
 $(B_PLACE_POWER): $(B_PLACE_DEF) flow/b/place_power.tcl $(B_TRIAL_POWER)/report.json
 	mkdir -p $(dir $@)
