@@ -28,6 +28,10 @@ leave room, and that the IDCODE version field has free values.
 Findings 28 to 32 come from reading revision B's targets, lock and first job
 against the requirements, the floorplan script, the make rules, the reset
 and scan structure and the sign-off command's notes on the lock and goals.
+Findings 33 to 36 come from reading revision B at its RTL freeze, and the
+plan for its closure and release 2.0, against the requirements, the make
+rules, the floorplan check, the run record and the sign-off command's notes
+on releases, mutants and the record.
 The same reading found that 491 rows give a core of 1,855.98 um, above the
 upper macro stack's floor (about 1,575 um), the lower band's (1,384 um) and
 the east pads' (1,437 um), that the collars can compare the units' read
@@ -388,3 +392,50 @@ none.
        test_mode bypass hands it to the tester.
      - The scan shift simulation through every chain and the four-state run
        on the revision B netlist
+   * - 33
+     - ``make signoff`` ran release 1.2's cone check and sign-off, and exits 1
+       on the cone check's known failure. With ``--release`` the 1.2 run is
+       SIGNOFF FAIL on its listed equivalence row, so a release run of 2.0
+       through ``make signoff`` could never pass.
+     - high
+     - ``make signoff`` becomes revision B's: releases 1.0 to 1.2 rebuilt
+       and compared with their manifests, revision B built to GDS, the
+       sign-off on revision B with the flags given, and its own checks.
+       Release 1.2's sign-off and cone check move to ``make signoff-1.2``.
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone at release
+       2.0
+   * - 34
+     - The floorplan check holds utilization to 54% within 3 points on any
+       database, counting clock, hold and repair buffers, antenna cells, ties
+       and spares. Revision B is 55.6% placed, and release 1.0 grew from
+       55.7% placed to 58.0% final, so the check would fail on the final
+       database while the die may not grow.
+     - medium
+     - The 54% sizes the die at RTL freeze and is held at placement. The
+       final database's utilization is reported by cell class.
+     - Revision B's floorplan check at placement (CI); the utilization
+       report of the final database in revision B's own checks
+   * - 35
+     - The run record of the sign-off command had no rows for revision B,
+       and the command refuses ``--record`` together with ``--release``, so
+       the record check would fail in the closure's run and in the release
+       run.
+     - medium
+     - The closure ends with one whole run with ``--record`` on the final
+       layout, whose rows are committed; the release run compares with them.
+     - The record check in the release run
+   * - 36
+     - A release counts the top testbench alone for mutants: 25 of 30
+       against the bar of 26. A strengthened bench must keep within the
+       twelve-run cap (nine runs, three more in the extra testbench) and pass
+       gate simulation from random starts on both netlists, start-up runs
+       included. Until the project copies a renewed lock, every landing fails
+       the lock check.
+     - medium
+     - A candidate top testbench within twelve runs is shown to pass on the
+       RTL and both netlists and to catch at least 26 of 30 and 14 of 20
+       alone. The lock is renewed from it before the release job, whose
+       first landing copies the bench, the run list and the design file's
+       runs together.
+     - The candidate's mutant and gate-simulation runs (run record
+       bench-candidate); the release run's mutants check
