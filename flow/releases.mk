@@ -5,7 +5,7 @@ CONFIG := signoff/pamlico_tx.toml
 ECO1_CONFIG := signoff/pamlico_tx_eco1.toml
 ECO2_CONFIG := signoff/pamlico_tx_eco2.toml
 
-.PHONY: bench-1.0 signoff-function-1.0 bench-1.1 bench-1.2 early signoff signoff-1.0 signoff-1.1 \
+.PHONY: bench-1.0 signoff-function-1.0 bench-1.1 bench-1.2 early signoff-1.2 signoff-1.0 signoff-1.1 \
   own-checks own-checks-1.1 own-checks-1.2 test-bench-1.2-on-1.1 release-rebuild release-inputs \
   release-inputs-list test-release-inputs
 
@@ -28,11 +28,11 @@ bench-1.2: eco2-src
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/place/pamlico_tx.def -j $(THREADS) --out build/signoff/early
 
-# The whole sign-off, from a clean checkout to GDS, then the project's own
-# checks of what the sign-off command does not measure (SIGNOFF_FLAGS can add
-# --record or --release). Release 1.2 is a metal-only ECO on the release 1.1
-# layout, itself ECO 1 on the release 1.0 layout. Both bases are rebuilt
-# first and must equal the ones that were signed off.
+# Release 1.2's whole sign-off, from a clean checkout to GDS, then the
+# project's own checks of what the sign-off command does not measure
+# (SIGNOFF_FLAGS can add --record or --release). Release 1.2 is a metal-only
+# ECO on the release 1.1 layout, itself ECO 1 on the release 1.0 layout. Both
+# bases are rebuilt first and must equal the ones that were signed off.
 SIGNOFF_FLAGS ?=
 ECO2_CHECKS = CHECK_NETLIST=$(ECO2_DIR)/final/pamlico_tx.v CHECK_DEF=$(ECO2_FINAL_DEF) \
   CHECK_GDS=$(ECO2_FINAL_GDS) CHECK_DIR=$(ECO2_DIR)/testsim PHYSCHECK_DIR=$(ECO2_DIR)/physchecks \
@@ -42,14 +42,14 @@ ECO2_CHECKS = CHECK_NETLIST=$(ECO2_DIR)/final/pamlico_tx.v CHECK_DEF=$(ECO2_FINA
 # The cone check of the equivalence reference runs before the sign-off; a
 # failure is kept and ends make with an error after the own checks, so that
 # the sign-off and every own check still run.
-signoff: eco-2
+signoff-1.2: eco-2
 	rm -f $(ECO2_DIR)/cone_check.failed
 	$(MAKE) --no-print-directory cone-check-1.2 || touch $(ECO2_DIR)/cone_check.failed
 	$(MAKE) --no-print-directory test-cone-check-1.2
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/pamlico_tx_eco2
 	$(MAKE) --no-print-directory own-checks-1.2
 	@if [ -e $(ECO2_DIR)/cone_check.failed ]; then \
-	  echo "make signoff: the cone check of the release 1.2 reference failed (build/eco2/cone_check.log)"; \
+	  echo "make signoff-1.2: the cone check of the release 1.2 reference failed (build/eco2/cone_check.log)"; \
 	  exit 1; fi
 
 # The release 1.0 netlist must fail the power-up run of the release 1.1
