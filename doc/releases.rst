@@ -47,26 +47,60 @@ Rebuilding a release
 
 Every release is rebuilt from the main line. The locked limits are the only
 locked files, and one lock serves every commit, so an older commit is not
-checked out again to rebuild its release: ``make signoff`` on the main line
-rebuilds releases 1.0, 1.1 and 1.2 and signs them off again. Each synthesis
-of a release runs in a build folder of its own whose ``rtl/`` is a copy of
-``releases/1.0/rtl`` (patched for 1.1 and 1.2), so that the file names, the
-include folder and the sustained-set header reach synthesis as they did when
-the release was built. ``make release-rebuild`` runs the rebuild chain alone
-and stops unless the release 1.0 synthesis equals the one built before the
-sources moved, the release 1.0 and 1.1 databases equal their manifests, the
-release 1.1 synthesis run again is equal byte for byte, and the release 1.2
-DEF and database equal runs/handoff-1.2.rst. ``releases/inputs.sha256``
-lists every input that the released rules read with its SHA-256, and
-``make release-inputs`` (in CI) fails when one of them changes or a file
-appears unlisted in ``releases/1.0`` or ``eco/``. Later work writes what
-differs under new names and in its own build folders. The chain passed on a
-clean clone of commit 94f3a61, after the sources moved and before ``rtl/``
-became the main line (run release-rebuild, record main-line). From the main
-line at commit a98ee26, ``make signoff`` rebuilt all three releases and
-signed release 1.2 again with the same result as run release-1.2-ref:
-SIGNOFF OPEN on the equivalence check alone, every own check passed (run
-release-1.2-main).
+checked out again to rebuild its release: ``make signoff-1.2`` on the main
+line rebuilds releases 1.0, 1.1 and 1.2 and signs release 1.2 again. Each
+synthesis of a release runs in a build folder of its own whose ``rtl/`` is a
+copy of ``releases/1.0/rtl`` (patched for 1.1 and 1.2), so that the file
+names, the include folder and the sustained-set header reach synthesis as
+they did when the release was built. ``make release-rebuild`` runs the
+rebuild chain alone and stops unless the release 1.0 synthesis equals the
+one built before the sources moved, the release 1.0 and 1.1 databases equal
+their manifests, the release 1.1 synthesis run again is equal byte for byte,
+and the release 1.2 DEF and database equal runs/handoff-1.2.rst.
+``releases/inputs.sha256`` lists every input that the released rules read
+with its SHA-256, and ``make release-inputs`` (in CI) fails when one of them
+changes or a file appears unlisted in ``releases/1.0`` or ``eco/``. Later
+work writes what differs under new names and in its own build folders. The
+chain passed on a clean clone of commit 94f3a61, after the sources moved and
+before ``rtl/`` became the main line (run release-rebuild, record
+main-line). From the main line at commit a98ee26, ``make signoff`` rebuilt
+all three releases and signed release 1.2 again with the same result as run
+release-1.2-ref: SIGNOFF OPEN on the equivalence check alone, every own
+check passed (run release-1.2-main).
+
+From revision B on, ``make signoff`` is revision B's sign-off. It rebuilds
+releases 1.0 to 1.2 and compares them with their hand-off manifests (``make
+release-rebuild``), builds revision B to its GDS, runs the sign-off command
+on pamlico_tx_b with the flags given in SIGNOFF_FLAGS, and then runs
+revision B's own checks. The own checks run even when the sign-off has
+failed, and make then ends with an error. ``make signoff
+SIGNOFF_FLAGS=--release`` is the release run of 2.0.
+
+Release 1.2 is signed with ``make signoff-1.2``, which runs what ``make
+signoff`` ran before revision B: the cone check of the release 1.2
+reference, the sign-off of the release 1.2 configuration and the release 1.2
+own checks. Its sign-off stays OPEN on the listed equivalence row
+(pamlico_tx_eco2:equiv:registers), and its cone check fails as described
+under Release 1.2, so make ends with an error after the own checks. Where
+the runs below name ``make signoff``, they ran the rule of their own commit,
+which for release 1.2 is now ``make signoff-1.2``.
+
+The move changed one released input. The rule stood in
+``flow/releases.mk``, and a release run of 2.0 through it could never have
+passed (Design review, finding 33). The rule was renamed from ``signoff``
+to ``signoff-1.2``, with its comment and its closing message, and nothing
+else in the file changed. The list of released inputs was then renewed for
+that file alone by ``make release-inputs-renew FILES=flow/releases.mk``,
+which writes the file's new SHA-256 in its line and notes the renewal on the
+list's second line. We did not write the whole list again with ``make
+release-inputs-list``, because its patterns now also match 24 newer files of
+revision B that no released rule reads. The released databases are
+unaffected, since a rule's name is not an input of any database. No stage's
+content stamp names ``flow/releases.mk``, and the rules that build the
+released layouts are unchanged. On the renewed list ``make release-inputs``
+passes with 230 files, and it still fails when another listed file changes
+(``make test-release-inputs``, and a changed ``flow/handoff.mk`` tried
+once).
 
 Release 1.0
 -----------
@@ -368,6 +402,6 @@ reaches those nets. Release 1.2 is not signed off.
        spares left
 
 To rebuild release 1.2, ``make eco-2`` builds its layout and its reference,
-``make signoff`` runs the cone check, the sign-off and the own checks, and
-``make handoff-1.2 RUN=name`` writes its hand-off views. ``make
+``make signoff-1.2`` runs the cone check, the sign-off and the own checks,
+and ``make handoff-1.2 RUN=name`` writes its hand-off views. ``make
 reference-trials-1.2`` rebuilds the three further references.

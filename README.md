@@ -152,7 +152,7 @@ runs.
 Known weaknesses:
 
 - The cone check of the release 1.2 reference (`make cone-check-1.2`)
-  fails, so `make signoff` ends with an error after the own checks. It
+  fails, so `make signoff-1.2` ends with an error after the own checks. It
   compares the transform's cones by cell type and connection, and synthesis
   draws its cells anew after any change of the text, so it failed on every
   lane of each resynthesis tried; it did not tell the reference from the fresh
@@ -210,7 +210,7 @@ delta, the cone check and the GDS shape comparison).
 
 | Target | What it does |
 |---|---|
-| `make signoff` | from a clean checkout: releases 1.0, 1.1 and 1.2 rebuilt in turn, each base checked against its hand-off manifest, the whole sign-off of release 1.2 and the project's own checks on its layout (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
+| `make signoff` | from a clean checkout: releases 1.0, 1.1 and 1.2 rebuilt and compared with their hand-off manifests, revision B built to GDS, the whole sign-off of revision B (`build/signoff/pamlico_tx_b`) and its own checks, which run even after a failed sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) |
 | `make eco-2` | release 1.2 alone: the ECO on the rebuilt release 1.1 database, fill, seal ring, GDS and picture under `build/eco2/`, and its equivalence reference |
 | `make choices-1.1`, `make reference-1.2` | the release 1.1 synthesis run again with its operator choices (stops unless equal byte for byte), and the release 1.2 reference built as they tell |
 | `make cone-check-1.2`, `make reference-trials-1.2` | the reference's transform cones against the release 1.1 synthesis's; three further references, each with that check |
@@ -231,7 +231,7 @@ delta, the cone check and the GDS shape comparison).
 | `make main-synth`, `make main-area`, `make main-power` | the main line's synthesis, its area by unit and kind, and workload power by unit and class from a release 1.2 sign-off run (`POWER_RUN=`) |
 | `make test-bench-identity`, `make bench-list` | the bench given release 1.2's IDCODE and VERSION, which must fail at those reads alone; the run list against design.json |
 | `make unit-benches`, `make mapping-trial` | the unit testbenches in `tests/unit/`; the trial of building the transform apart |
-| `make signoff-1.1`, `make signoff-1.0` | the sign-off of release 1.1 or 1.0 alone, as recorded for those releases |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the sign-off of one release, as recorded for it; for release 1.2 with the cone check of its reference and its own checks (OPEN on the listed equivalence row, and make ends with an error after the cone check's known failure) |
 | `make prove-tap-start`, `make prove-mutant` | the start proof of release 1.1 and the proof that the surviving mutant changes no output |
 
 Each stage of the flow saves its database under `build/` and runs again
