@@ -23,6 +23,7 @@ include flow/b/duty.mk
 include flow/b/synth.mk
 include flow/b/layout.mk
 include flow/b/signoff.mk
+include flow/b/handoff.mk
 
 # reference model, schedule and generated cases
 model:

@@ -1,0 +1,81 @@
+# Revision B's hand-off views, included by the top Makefile after flow/handoff.mk
+
+# B_HANDOFF_STAGE is the layout stage that the views are written from: the
+# final database, or the trial's routed one while the final is not built
+# (make b-handoff B_HANDOFF_STAGE=route), whose GDS is then sealed and filled
+# as the final stage's.
+B_HANDOFF_STAGE ?= final
+B_HANDOFF_DIR := $(B_BUILD)/handoff
+B_HANDOFF_DEF := $(B_BUILD)/$(B_HANDOFF_STAGE)/pamlico_tx.def
+B_HANDOFF_LAYOUT := $(B_HANDOFF_DEF:.def=.odb)
+B_HANDOFF_GDS := $(B_BUILD)/$(B_HANDOFF_STAGE)/pamlico_tx.gds
+B_HANDOFF_LOG := $(B_HANDOFF_DIR)/log
+B_HANDOFF_MANIFEST := runs/handoff-b.rst
+
+B_HANDOFF_VIEWS := $(B_HANDOFF_DIR)/pamlico_tx.v $(B_HANDOFF_DIR)/pamlico_tx.lef $(HANDOFF_MODES:%=$(B_HANDOFF_DIR)/%.sdc)
+B_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(B_HANDOFF_DIR)/pamlico_tx_$(corner).lib \
+  $(B_HANDOFF_DIR)/pamlico_tx_$(corner).spef)
+B_HANDOFF_CHAINS := $(B_HANDOFF_DIR)/scan_chains.rst $(B_HANDOFF_DIR)/scan_chains.json
+B_HANDOFF_PADS := $(B_HANDOFF_DIR)/pads.csv $(B_HANDOFF_DIR)/outline.csv $(B_HANDOFF_DIR)/pads.rst
+B_HANDOFF_FILES := $(B_HANDOFF_DIR)/pamlico_tx.gds $(B_HANDOFF_DIR)/pamlico_tx.def $(B_HANDOFF_VIEWS) \
+  $(B_HANDOFF_DIR)/pamlico_tx_noscan.v $(B_HANDOFF_MODELS) $(B_HANDOFF_CHAINS) $(B_HANDOFF_PADS) \
+  $(B_HANDOFF_DIR)/README
+
+B_PAD_TABLE := python3 scripts/pad_table.py --settings flow/b/settings.tcl
+B_MANIFEST := python3 scripts/handoff_manifest.py --root $(B_HANDOFF_DIR) --source $(B_HANDOFF_DEF) \
+  --source $(B_HANDOFF_LAYOUT)
+
+.PHONY: b-handoff b-handoff-manifest test-tie-scan
+
+b-handoff: $(B_HANDOFF_FILES)
+	$(B_MANIFEST) --run $(RUN) --out $(B_HANDOFF_DIR)/manifest.rst --command "make b-handoff RUN=$(RUN)" \
+	  $(B_HANDOFF_FILES)
+
+# the manifest committed in runs/
+b-handoff-manifest: $(B_HANDOFF_FILES)
+	$(if $(filter-out local,$(RUN)),,$(error name the layout run: make b-handoff-manifest RUN=...))
+	$(B_MANIFEST) --run $(RUN) --out $(B_HANDOFF_MANIFEST) --command "make b-handoff-manifest RUN=$(RUN)" \
+	  $(B_HANDOFF_FILES)
+
+ifneq ($(B_HANDOFF_STAGE),final)
+$(B_HANDOFF_GDS): $(B_HANDOFF_DEF) scripts/gds_merge.py scripts/density_fill.py
+	$(call finished_gds,$(B_BUILD)/$(B_HANDOFF_STAGE))
+endif
+
+$(B_HANDOFF_DIR)/pamlico_tx.gds: $(B_HANDOFF_GDS)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(B_HANDOFF_DIR)/pamlico_tx.def: $(B_HANDOFF_DEF)
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# The models leave out the board's driving cells, as the releases' do.
+$(B_HANDOFF_LOG)/func_model.sdc: $(B_HANDOFF_DIR)/func.sdc
+	grep -v "^set_driving_cell" $< > $@
+
+$(B_HANDOFF_CHAINS) &: $(B_HANDOFF_DIR)/pamlico_tx.v scripts/scan_chains.py constraints/clocks.tcl \
+  constraints/ports_scan.sdc
+	python3 scripts/scan_chains.py $< --json $(B_HANDOFF_DIR)/scan_chains.json \
+	  --doc $(B_HANDOFF_DIR)/scan_chains.rst --command "make b-handoff"
+
+# The netlist without scan is the final netlist with every scan data and
+# scan enable pin tied low, and nothing else changed.
+$(B_HANDOFF_DIR)/pamlico_tx_noscan.v: $(B_HANDOFF_DIR)/pamlico_tx.v $(B_HANDOFF_DIR)/scan_chains.json \
+  scripts/tie_scan.py scripts/scan_chains.py
+	python3 scripts/tie_scan.py $< --chains $(B_HANDOFF_DIR)/scan_chains.json --out $@
+
+$(B_HANDOFF_PADS) &: $(B_HANDOFF_DEF) $(B_HANDOFF_DIR)/pamlico_tx.gds flow/settings.tcl flow/b/settings.tcl \
+  scripts/pad_table.py
+	$(B_PAD_TABLE) $(B_HANDOFF_DEF) --gds $(B_HANDOFF_DIR)/pamlico_tx.gds --csv $(B_HANDOFF_DIR)/pads.csv \
+	  --outline-csv $(B_HANDOFF_DIR)/outline.csv --rst $(B_HANDOFF_DIR)/pads.rst \
+	  --source "$(B_HANDOFF_DEF) (run $(RUN))" --command "make b-handoff RUN=$(RUN)"
+
+$(B_HANDOFF_DIR)/README: flow/b/handoff_readme.txt
+	mkdir -p $(dir $@)
+	cp $< $@
+
+test-tie-scan:
+	python3 tests/test_tie_scan.py
+
+include tools/b_handoff.mk
