@@ -97,7 +97,10 @@ release-inputs-list``, because its patterns now also match 24 newer files of
 revision B that no released rule reads. The released databases are
 unaffected, since a rule's name is not an input of any database. No stage's
 content stamp names ``flow/releases.mk``, and the rules that build the
-released layouts are unchanged. On the renewed list ``make release-inputs``
+released layouts are unchanged: from an empty build folder, ``make -n
+release-rebuild eco-2 choices-1.1 handoff-1.2`` prints the same 291 lines
+before and after the rename, and ``make -n signoff-1.2`` prints what ``make
+-n signoff`` printed before, but for the rule's name. On the renewed list ``make release-inputs``
 passes with 230 files, and it still fails when another listed file changes
 (``make test-release-inputs``, and a changed ``flow/handoff.mk`` tried
 once).
