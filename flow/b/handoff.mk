@@ -10,7 +10,7 @@ B_HANDOFF_DEF := $(B_BUILD)/$(B_HANDOFF_STAGE)/pamlico_tx.def
 B_HANDOFF_LAYOUT := $(B_HANDOFF_DEF:.def=.odb)
 B_HANDOFF_GDS := $(B_BUILD)/$(B_HANDOFF_STAGE)/pamlico_tx.gds
 B_HANDOFF_LOG := $(B_HANDOFF_DIR)/log
-B_HANDOFF_MANIFEST := runs/handoff-b.rst
+B_HANDOFF_MANIFEST := runs/handoff-2.0.rst
 
 B_HANDOFF_VIEWS := $(B_HANDOFF_DIR)/pamlico_tx.v $(B_HANDOFF_DIR)/pamlico_tx.lef $(HANDOFF_MODES:%=$(B_HANDOFF_DIR)/%.sdc)
 B_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(B_HANDOFF_DIR)/pamlico_tx_$(corner).lib \
@@ -31,7 +31,7 @@ b-handoff: $(B_HANDOFF_FILES)
 	$(B_MANIFEST) --run $(RUN) --out $(B_HANDOFF_DIR)/manifest.rst --command "make b-handoff RUN=$(RUN)" \
 	  $(B_HANDOFF_FILES)
 
-# the manifest committed in runs/
+# the manifest committed in runs/, named for release 2.0
 b-handoff-manifest: $(B_HANDOFF_FILES)
 	$(if $(filter-out local,$(RUN)),,$(error name the layout run: make b-handoff-manifest RUN=...))
 	$(B_MANIFEST) --run $(RUN) --out $(B_HANDOFF_MANIFEST) --command "make b-handoff-manifest RUN=$(RUN)" \
