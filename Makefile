@@ -51,7 +51,8 @@ ci: model check-cases release-inputs test-release-inputs rtl-freeze-b test-rtl-f
   prove-tap-start test-prove-tap-start test-floorplan-check b-synth b-place b-global-route \
   b-check-floorplan b-test-floorplan-check b-equivalence test-b-equivalence b-early test-pad-table \
   test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release test-netlist-delta \
-  test-cone-compare choices-1.1 test-cone-check-1.2 test-gds-shapes
+  test-cone-compare choices-1.1 test-cone-check-1.2 test-gds-shapes test-make-signoff test-renew-release-inputs \
+  test-tie-scan
 
 clean:
 	rm -rf build/synth build/release-1.0 build/floorplan build/place build/cts build/route build/final \
