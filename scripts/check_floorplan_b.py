@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF of revision B and its settings to the floorplan and scan targets, with halos by side."""
+"""Holds a placed or final DEF of revision B and its settings to the floorplan and scan targets, with halos by side."""
 
 import argparse
 import json
@@ -63,9 +63,66 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
-def read_def(path):
+def read_via_layers(paths):
+    """The routing layers that each via of the technology LEF joins."""
+    vias = {}
+    for path in paths:
+        via = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0].upper() == "VIA" and len(words) > 1:
+                    via = words[1]
+                    vias[via] = []
+                elif via and words[0] == "LAYER" and words[1] in LAYER_ORDER:
+                    vias[via].append(words[1])
+                elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+    return vias
+
+
+ROUTE_TOKEN = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)"
+                         r"|\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)"
+                         r"|([A-Za-z_][\w\[\].]*)")
+ROUTE_WORDS = {"TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL", "SHAPE"}
+
+
+def read_routing(text, scale):
+    """Wire segments, patches and vias of one net's routing, in um."""
+    wires, patches, vias = [], [], []
+    for statement in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER|NOSHIELD)\s+", text)[1:]:
+        layer, _, rest = statement.split("+", 1)[0].partition(" ")
+        previous = None
+        skip = False
+        for match in ROUTE_TOKEN.finditer(rest):
+            rect, point, word = match.group(1, 2, 3, 4), match.group(5, 6), match.group(7)
+            if skip:
+                skip = False
+                continue
+            if word in ROUTE_WORDS:
+                # a taper rule and a shape type are followed by their name
+                skip = word in ("TAPERRULE", "SHAPE")
+                continue
+            if previous is None and point[0] in (None, "*"):
+                raise ValueError(f"routing on {layer} does not start at a point: {rest.strip()[:80]}")
+            if rect[0] is not None:
+                dx0, dy0, dx1, dy1 = (int(v) * scale for v in rect)
+                patches.append((layer, previous[0] + dx0, previous[1] + dy0, previous[0] + dx1, previous[1] + dy1))
+            elif point[0] is not None:
+                x = previous[0] if point[0] == "*" else int(point[0]) * scale
+                y = previous[1] if point[1] == "*" else int(point[1]) * scale
+                wires.append((layer, *(previous or (x, y)), x, y))
+                previous = (x, y)
+            else:
+                vias.append((word, *previous))
+    return wires, patches, vias
+
+
+def read_def(path, nets=True):
     design = {"components": {}, "rows": [], "pins": {}, "nets": {}, "special": [], "blockages": [], "soft_blockages": [],
-              "obstructions": []}
+              "obstructions": [], "vias": {}}
     with open(path) as handle:
         text = handle.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -95,7 +152,15 @@ def read_def(path):
             if match:
                 design["pins"][unescape(match.group(1))] = (int(match.group(2)) * scale, int(match.group(3)) * scale)
 
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if match:
+                design["vias"][match.group(1)] = [layer for layer in re.findall(r"\b(\w+)\b", entry)
+                                                  if layer in LAYER_ORDER]
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S) if nets else None
     if section:
         for entry in section.group(1).split(";\n"):
             match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
@@ -104,9 +169,10 @@ def read_def(path):
             name, body = match.groups()
             head = body.split("+")[0]
             terms = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-            layers = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", body)
-            points = [(int(x) * scale, int(y) * scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", body.split("+", 1)[1])] if "+" in body and layers else []
-            design["nets"][unescape(name)] = {"terms": terms, "layers": layers, "points": points}
+            wires, patches, vias = read_routing(body[len(head):], scale)
+            layers = sorted({wire[0] for wire in wires} | {patch[0] for patch in patches})
+            design["nets"][unescape(name)] = {"terms": terms, "layers": layers, "wires": wires, "patches": patches,
+                                              "vias": vias}
 
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
@@ -156,18 +222,35 @@ def port_of_pad(name):
     return match.group(1) if match else None
 
 
-def check(design, settings, sizes, classes):
+def read_halo_rules(settings):
+    rules = {}
+    for unit, sides in zip(*[iter(tcl_list(settings["macro_halos"]))] * 2):
+        rules[unit] = [float(v) for v in sides.strip("{}").split()]
+    return rules
+
+
+def halo_sides(orient, rule):
+    """Halo widths west, south, east and north of a macro; the pins face south in R0."""
+    pin, back, west, east = rule
+    return (west, back, east, pin) if orient == "FS" else (west, pin, east, back)
+
+
+def core_box(design, sizes):
+    """The core from the rows, and the row height."""
+    row_boxes = [(x, y, x + width, y) for x, y, width in design["rows"]]
+    row_height = min(sizes.get("sg13g2_inv_1", (0, 3.78))[1], 3.78)
+    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes), max(b[2] for b in row_boxes),
+            max(b[3] for b in row_boxes) + row_height)
+    return core, row_height
+
+
+def check(design, settings, sizes, classes, vias=None, final=False):
     faults = []
     report = {}
-    halo_rules = {}
-    for unit, sides in zip(*[iter(tcl_list(settings["macro_halos"]))] * 2):
-        halo_rules[unit] = [float(v) for v in sides.strip("{}").split()]
+    halo_rules = read_halo_rules(settings)
 
     # core from the rows, notch from the placement blockage
-    row_boxes = [(x, y, x + width, y) for x, y, width in design["rows"]]
-    core = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes), max(b[2] for b in row_boxes), 0.0)
-    row_height = min(sizes.get("sg13g2_inv_1", (0, 3.78))[1], 3.78)
-    core = (core[0], core[1], core[2], max(b[3] for b in row_boxes) + row_height)
+    core, row_height = core_box(design, sizes)
     if len(design["blockages"]) != 1:
         faults.append(f"expected one placement blockage over the notch, found {len(design['blockages'])}")
         return faults, report
@@ -200,13 +283,11 @@ def check(design, settings, sizes, classes):
         box = (x, y, x + w, y + h)
         kind = classes.get(master, "")
         if kind.startswith("BLOCK"):
-            # halo sides: west, south, east, north; the pins face south in R0
             unit = re.match(r"u_core\.(\w+)\.u_macro$", name)
             if not unit or unit.group(1) not in halo_rules:
                 faults.append(f"macro {name} has no halos in the settings")
                 continue
-            pin, back, west, east = halo_rules[unit.group(1)]
-            want = (west, back, east, pin) if orient == "FS" else (west, pin, east, back)
+            want = halo_sides(orient, halo_rules[unit.group(1)])
             have = design["halos"].get(name)
             if have is None or any(abs(a - b) > 1e-3 for a, b in zip(want, have)):
                 faults.append(f"macro {name} has halos {have}, not {want} (west, south, east, north)")
@@ -219,10 +300,11 @@ def check(design, settings, sizes, classes):
                 faults.append(f"macro {name} and its halo are not inside the core")
             if orient not in ("N", "FS"):
                 faults.append(f"macro {name} is in orientation {orient}, not R0 or MX")
-        elif kind.startswith("CORE") and not master.startswith(("sg13g2_fill", "sg13g2_decap")):
-            cell_area += w * h
+        elif kind.startswith("CORE"):
+            if not master.startswith(("sg13g2_fill", "sg13g2_decap")):
+                cell_area += w * h
             if overlap(box, notch) > 0:
-                faults.append(f"cell {name} lies in the notch")
+                faults.append(f"cell {name} ({master}) lies in the notch")
     for index, (name, box, _) in enumerate(macros):
         for other, other_box, _ in macros[index + 1:]:
             if overlap(box, other_box) > 1e-6:
@@ -234,22 +316,38 @@ def check(design, settings, sizes, classes):
     report["cell_area_um2"] = round(cell_area)
     report["free_area_um2"] = round(free)
     report["utilization"] = round(utilization, 4)
-    if abs(utilization - target) > tolerance:
+    # The final database adds clock, hold and repair buffers, antenna cells,
+    # ties and spares, so its utilization is reported by class, not held.
+    if not final and abs(utilization - target) > tolerance:
         faults.append(f"utilization {utilization:.3f} of the free area is off the target {target} +- {tolerance}")
 
     # signal wires, routing blockages and grid in the notch
     allowed = settings["signal_layers"].split("-")
     if LAYER_ORDER.index(allowed[-1]) > LAYER_ORDER.index("Metal5"):
         faults.append(f"signal layers {settings['signal_layers']} reach above Metal5")
+    vias = dict(vias or {}, **design["vias"])
+    wired_nets = 0
     for name, net in design["nets"].items():
+        wired_nets += bool(net["wires"])
         for layer in net["layers"]:
             if layer not in LAYER_ORDER[:5]:
                 faults.append(f"net {name} is routed on {layer}")
                 break
-        for x, y in net["points"]:
-            if notch[0] < x < notch[2] and notch[1] < y < notch[3]:
-                faults.append(f"net {name} is routed in the notch")
+        for via, x, y in net["vias"]:
+            if via not in vias:
+                faults.append(f"net {name} has via {via}, whose layers are in no LEF or VIAS section")
                 break
+            above = [layer for layer in vias[via] if layer not in LAYER_ORDER[:5]]
+            if above:
+                faults.append(f"net {name} has via {via} at ({x:.2f}, {y:.2f}) up to {above[0]}")
+                break
+        for layer, x0, y0, x1, y1 in net["wires"] + net["patches"]:
+            if min(x0, x1) < notch[2] and max(x0, x1) > notch[0] and min(y0, y1) < notch[3] and max(y0, y1) > notch[1]:
+                faults.append(f"net {name} is routed in the notch on {layer} from ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+                break
+    report["routed_nets"] = wired_nets
+    if final and not wired_nets:
+        faults.append("no net is routed, which a final database must be")
     for layer in tcl_list(settings["blocked_layers"]):
         if not any(obstruction_layer == layer and covers(rect, notch) for obstruction_layer, rect in design["obstructions"]):
             faults.append(f"no routing blockage on {layer} covers the notch")
@@ -301,7 +399,7 @@ def check(design, settings, sizes, classes):
     masters = {name: entry[0] for name, entry in design["components"].items()}
 
     def next_net(net):
-        """The net after the scan cell that this net feeds, through buffers and inverters."""
+        """The net after the scan cell that this net feeds, through buffers, delay cells and inverters."""
         pending = [net]
         visited = set()
         while pending:
@@ -315,7 +413,7 @@ def check(design, settings, sizes, classes):
                     return net_of.get((inst, "Q")), 1
                 if pin == "D" and inst.startswith("scan_lockup"):
                     pending.append(net_of.get((inst, "Q")))
-                elif pin == "A" and master.startswith("sg13g2_buf"):
+                elif pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                     pending.append(net_of.get((inst, "X")))
                 elif pin == "A" and master.startswith("sg13g2_inv"):
                     pending.append(net_of.get((inst, "Y")))
@@ -332,7 +430,9 @@ def check(design, settings, sizes, classes):
             length += step
         chains.append(length)
     report["scan_chains"] = chains
-    if any(chains):
+    if final and not all(chains):
+        faults.append(f"scan chains of {chains} flops traced from the scan-in pads, not {settings['scan_chains']} chains")
+    elif any(chains):
         if len([c for c in chains if c]) != int(settings["scan_chains"]):
             faults.append(f"{len([c for c in chains if c])} scan chains, not {settings['scan_chains']}")
         if (max(chains) - min(chains)) > 0.02 * max(chains):
@@ -344,11 +444,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/b/settings.tcl")
+    parser.add_argument("--final", action="store_true",
+                        help="a routed final database: utilization reported, not held, and every chain traced")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     sizes, classes = read_lef_sizes([settings["tech_lef"]] + tcl_list(settings["cell_lefs"]))
-    design = read_def(args.def_file)
-    faults, report = check(design, settings, sizes, classes)
+    try:
+        design = read_def(args.def_file)
+    except (ValueError, AttributeError) as error:
+        print(f"FAIL {args.def_file} cannot be read: {error}")
+        print("FLOORPLAN CHECK FAIL")
+        return 1
+    faults, report = check(design, settings, sizes, classes, read_via_layers([settings["tech_lef"]]), args.final)
     print(json.dumps(report, indent=1))
     for fault in faults:
         print(f"FAIL {fault}")
