@@ -22,6 +22,7 @@ include flow/mainline.mk
 include flow/b/duty.mk
 include flow/b/synth.mk
 include flow/b/layout.mk
+include flow/b/checks.mk
 
 # reference model, schedule and generated cases
 model:
@@ -47,7 +48,7 @@ signoff-function:
 ci: model check-cases release-inputs test-release-inputs rtl-freeze-b test-rtl-freeze-b signoff-function bench-list test-bench-list \
   test-bench-errors test-bench-identity unit-benches bench-1.0 bench-1.1 bench-1.2 \
   prove-tap-start test-prove-tap-start test-floorplan-check b-synth b-place b-global-route \
-  b-check-floorplan b-test-floorplan-check b-equivalence test-b-equivalence b-early test-pad-table \
+  b-check-floorplan b-test-floorplan-check b-test-own-checks b-equivalence test-b-equivalence b-early test-pad-table \
   test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release test-netlist-delta \
   test-cone-compare choices-1.1 test-cone-check-1.2 test-gds-shapes
 
