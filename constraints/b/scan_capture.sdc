@@ -12,6 +12,6 @@ set_case_analysis 0 [get_ports scan_en] ;# the flops capture their functional da
 set_case_analysis 0 [get_pins u_core.u_ob_clock_mux.u_cell/S]
 
 source constraints/board.sdc
-source constraints/ports_scan.sdc
+source constraints/b/ports_scan.sdc
 source constraints/b/crossings.sdc
 source constraints/port_b_sample.sdc

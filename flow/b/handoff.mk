@@ -55,8 +55,8 @@ $(B_HANDOFF_LOG)/func_model.sdc: $(B_HANDOFF_DIR)/func.sdc
 	grep -v "^set_driving_cell" $< > $@
 
 $(B_HANDOFF_CHAINS) &: $(B_HANDOFF_DIR)/pamlico_tx.v scripts/scan_chains.py constraints/clocks.tcl \
-  constraints/ports_scan.sdc
-	python3 scripts/scan_chains.py $< --json $(B_HANDOFF_DIR)/scan_chains.json \
+  constraints/b/ports_scan.sdc
+	python3 scripts/scan_chains.py $< --ports constraints/b/ports_scan.sdc --json $(B_HANDOFF_DIR)/scan_chains.json \
 	  --doc $(B_HANDOFF_DIR)/scan_chains.rst --command "make b-handoff"
 
 # The netlist without scan is the final netlist with every scan data and

@@ -13,8 +13,8 @@ B_FFT_SDC := constraints/b/fft.sdc constraints/b/fft_budgets.sdc
 # crossings, and the released files that these source unchanged
 B_FUNC_SDC := constraints/b/func.sdc
 B_MODE_SDC := $(B_FUNC_SDC) constraints/b/bist.sdc constraints/b/scan_shift.sdc constraints/b/scan_capture.sdc
-B_SDC := $(B_MODE_SDC) constraints/b/crossings.sdc \
-  $(filter-out $(addprefix constraints/,func.sdc bist.sdc scan_shift.sdc scan_capture.sdc crossings.sdc),$(FLOW_SDC))
+B_SDC := $(B_MODE_SDC) constraints/b/crossings.sdc constraints/b/ports_scan.sdc \
+  $(filter-out $(addprefix constraints/,func.sdc bist.sdc scan_shift.sdc scan_capture.sdc crossings.sdc ports_scan.sdc),$(FLOW_SDC))
 B_FFT := $(B_DIR)/fft/fft.v
 B_SYNTH := $(B_DIR)/synth/pamlico_tx.v
 
