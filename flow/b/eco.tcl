@@ -3,6 +3,7 @@
 source flow/b/settings.tcl
 source flow/checks.tcl
 source flow/extract.tcl
+source flow/scan.tcl
 set_thread_count $thread_count
 
 read_lef $tech_lef
@@ -34,6 +35,56 @@ report_stage $out/before
 # The fillers make way while cells change.
 remove_fillers
 global_route -start_incremental
+
+# TDO clock
+# The TAP's TDO flop takes TCK's falling edge through an inverter at the end
+# of a leaf of the TCK tree. The pad's input cell passes a falling edge about
+# 0.5 ns later than a rising one, so that flop's clock came 0.58 ns after
+# every other TCK sink at the slow corner, against the skew limit of 0.6 ns.
+# The inverter now takes TCK from the pad, ahead of the tree's buffers, and
+# the leaf buffers that are left without a load go.
+set block [ord::get_db_block]
+set tck_root [pad_core_net [pad jtag_tck] p2c]
+set tdo_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_jtag_tap.tdo$_DFF_N*} [$inst getName]]} {
+    lappend tdo_flops $inst
+  }
+}
+if {[llength $tdo_flops] != 1} {
+  utl::error FLW 80 "Expected one falling-edge TDO flop, found [llength $tdo_flops]."
+}
+set tdo_clock [[[lindex $tdo_flops 0] findITerm CLK] getNet]
+set inverter [[$tdo_clock getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+  utl::error FLW 81 "The TDO flop's clock comes from [$inverter getName], not an inverter."
+}
+set leaf [[$inverter findITerm A] getNet]
+[$inverter findITerm A] disconnect
+[$inverter findITerm A] connect $tck_root
+odb::dbWire_destroy [$tck_root getWire]
+proc input_loads {net} {
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads + [llength [$net getBTerms]]}]
+}
+set net $leaf
+while {$net ne $tck_root && [input_loads $net] == 0} {
+  set buffer [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    utl::error FLW 82 "[$buffer getName] drives an unloaded TCK net and is not a buffer."
+  }
+  set upper [[$buffer findITerm A] getNet]
+  puts "TDO_CLOCK [$buffer getName] removed"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set net $upper
+}
+puts "TDO_CLOCK [$inverter getName] on [$tck_root getName]"
 
 # electrical
 # Sign-off extracts after this stage's routing, so 15% of each capacitance

@@ -28,7 +28,7 @@ B_STAGE_TCL = $(B_TCL) flow/b/modes.tcl flow/reports.tcl
 B_CTS_INPUTS = $(B_PLACE_DEF) $(B_SDC) $(B_STAGE_TCL) flow/scan.tcl flow/b/scan.tcl flow/eco_spares.tcl flow/b/cts.tcl
 B_DETAIL_INPUTS = $(B_CTS_DB) $(B_SDC) $(B_STAGE_TCL) flow/b/route.tcl
 B_TRIAL_INPUTS = $(B_ROUTE_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/trial_report.tcl
-B_ECO_INPUTS = $(B_ROUTE_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/eco.tcl
+B_ECO_INPUTS = $(B_ROUTE_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/scan.tcl flow/b/eco.tcl
 B_FINAL_INPUTS = $(B_ECO_DB) $(B_SDC) $(B_STAGE_TCL) flow/extract.tcl scripts/scale_spef.py flow/b/final.tcl
 
 .PHONY: b-cts b-route b-trial b-trial-power b-skew b-trial-picture b-floorplan b-place b-global-route b-check-floorplan b-test-floorplan-check b-halos b-picture b-tm2 b-drop-estimate \
