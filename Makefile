@@ -22,6 +22,7 @@ include flow/mainline.mk
 include flow/b/duty.mk
 include flow/b/synth.mk
 include flow/b/layout.mk
+include flow/b/candidate.mk
 
 # reference model, schedule and generated cases
 model:
