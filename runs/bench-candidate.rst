@@ -80,11 +80,12 @@ Runs
 
 All runs were made on branch b-bench, on cores 8 to 11, with the RTL of the
 freeze (commit 51c9593). The synthesis netlist is the frozen one
-(build/b/synth/pamlico_tx.v, SHA-256 a598c2a3...). The final layout was not
-built yet, so the layout netlist comes from the routed database of revision
-B's closure stages (build/b/route/pamlico_tx.def, SHA-256 7305690f...),
-through ``-D stage=route``. The machine carried other work at a load of
-about 16 on 15 cores, so the times are indicative.
+(build/b/synth/pamlico_tx.v, SHA-256 a598c2a3...). Gate simulation ran
+first on the routed database of revision B's closure stages
+(build/b/route/pamlico_tx.def, SHA-256 7305690f..., ``-D stage=route``) and
+then on the final database once it was built
+(build/b/final/pamlico_tx.def, SHA-256 97c5d1ca...). The machine carried
+other work at a load of about 16 on 15 cores, so the times are indicative.
 
 .. list-table::
    :header-rows: 1
@@ -105,6 +106,10 @@ about 16 on 15 cores, so the times are indicative.
      - ``--only gatesim -D stage=route -j 3``
      - PASS, 24 of 24 items
      - 26 min 19 s
+   * - gatesim-candidate-final
+     - ``make gatesim-candidate`` with ``-j 4``
+     - PASS, 24 of 24 items
+     - 20 min 5 s
 
 Function
 ~~~~~~~~
@@ -147,9 +152,10 @@ nine runs already did.
 Gate simulation
 ~~~~~~~~~~~~~~~
 
-Every run passes on both netlists from three random starts (seeds 1, 2 and
-3) and from all ones, as the sign-off's gatesim check starts them. The
-simulation time over the four starts was:
+Every run passes on the synthesis netlist, the routed netlist and the
+final netlist, each from three random starts (seeds 1, 2 and 3) and from
+all ones, as the sign-off's gatesim check starts them. The simulation time
+over the four starts was:
 
 .. list-table::
    :header-rows: 1
@@ -157,45 +163,62 @@ simulation time over the four starts was:
    * - Run
      - Synthesis netlist (s)
      - Routed netlist (s)
+     - Final netlist (s)
    * - workload
-     - 104
+     - 109
      - 237
+     - 244
    * - qam917
-     - 91
+     - 111
      - 230
+     - 241
    * - refused
-     - 84
+     - 86
      - 224
+     - 214
    * - robo
-     - 55
+     - 60
      - 132
+     - 115
    * - blocks
-     - 203
+     - 190
      - 435
+     - 382
    * - mapswitch
-     - 143
+     - 138
      - 356
+     - 338
    * - long_gi
-     - 108
+     - 90
      - 261
+     - 264
    * - host
-     - 320
+     - 261
      - 655
+     - 766
    * - powerup
      - 62
      - 134
+     - 129
    * - start, seed 1
-     - 18
+     - 15
      - 32
+     - 30
    * - start, seed 2
-     - 17
+     - 13
+     - 34
      - 34
    * - maps
-     - 37
+     - 44
      - 114
+     - 108
    * - Total
-     - 1,242
+     - 1,179
      - 2,845
+     - 2,866
+
+The synthesis column is that of run gatesim-candidate-final. Run
+gatesim-candidate-route-1 simulated the same netlist in 1,242 s.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -287,8 +310,6 @@ with 19.
 Not run
 -------
 
-The final layout did not exist at the time of these runs. ``make
-gatesim-candidate`` (CANDIDATE_STAGE=final) must be run on
-build/b/final/pamlico_tx.def before the lock is renewed from the candidate.
-No whole sign-off run was made with the candidate. The candidate runs were
-not made in the team simulator.
+No whole sign-off run was made with the candidate, and its runs were not
+made in the team simulator. If the final database is built again, ``make
+gatesim-candidate`` repeats the gate simulation on it.

@@ -39,3 +39,4 @@ b-place-2,global route,0.432,0.00,-0.612,3,,3282349,"revision B (RTL of 51c9593)
 b-trial-1,detailed route,0.117,0.00,0.000,1,0,3282349,"freeze trial of b-place-2 through clock trees and routing, extracted as sign-off extracts: func +0.262, bist +0.117, scan +0.369 ns (slow), worst hold 0.000 ns at u_ob_ram2 port A (fast); 0 router and 0 antenna violations; skew within 0.6 ns in every mode (clk_core 0.322, clk_tck 0.512, clk_sample 0.236, clk_mac 0.087); sign-off power 55.09 mW (release 1.2 81.74)"
 function-candidate,,,,,,,,"candidate top testbench alone (tb/candidate/, commit 0531b85) on the frozen RTL: lock, design, bench pass (12 runs, 79 s together); coverage 98.6% lines, 97.6% branches; mutants 86.7% (26 of 30), control 95% (19 of 20)"
 gatesim-candidate-route-1,,,,,,,,"candidate top testbench (commit 0531b85) on the frozen synthesis netlist and the closure stages' routed netlist (-D stage=route): all 12 runs pass from seeds 1 to 3 and from all ones on both; 1,578 s at 3 jobs"
+gatesim-candidate-final,,,,,,,,"candidate top testbench (commit 0531b85) on the frozen synthesis netlist and the final netlist (build/b/final DEF, SHA-256 97c5d1ca): all 12 runs pass from seeds 1 to 3 and from all ones on both; 1,203 s at 4 jobs"
