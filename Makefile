@@ -25,6 +25,7 @@ include flow/b/layout.mk
 include flow/b/checks.mk
 include flow/b/signoff.mk
 include flow/b/handoff.mk
+include flow/b/candidate.mk
 
 # reference model, schedule and generated cases
 model:
@@ -53,7 +54,7 @@ ci: model check-cases release-inputs test-release-inputs rtl-freeze-b test-rtl-f
   b-check-floorplan b-test-floorplan-check b-test-own-checks b-equivalence test-b-equivalence b-early test-pad-table \
   test-handoff-manifest test-start-check test-start-check-1.2 test-doc-release test-netlist-delta \
   test-cone-compare choices-1.1 test-cone-check-1.2 test-gds-shapes test-make-signoff test-renew-release-inputs \
-  test-tie-scan
+  test-tie-scan bench-list-candidate bench-additions-candidate test-bench-additions
 
 clean:
 	rm -rf build/synth build/release-1.0 build/floorplan build/place build/cts build/route build/final \
