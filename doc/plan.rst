@@ -893,9 +893,160 @@ At the freeze:
      - 8 of 8 pass
      - ``make unit-benches``
 
-The goals set at the freeze stand in ``signoff/pamlico_tx_b.common.toml``,
-beside the locked ceilings, which they tighten: the die at most 7,318,419
-um2, the outline above, and the workload power at most 57.8 mW, the trial's
-55.09 mW with 5% for what closing adds (hold and repair buffers, the ECO
-stage and fill). The plan's targets (868,000 um2 of cells, 7.77 mm2, 79.4
-mW) are met at the freeze with room to spare.
+The goals set at the freeze are now revision B's locked limits: the die at
+most 7,318,419 um2, the outline above, and the workload power at most 57.8
+mW, the trial's 55.09 mW with 5% for what closing adds (hold and repair
+buffers, the ECO stage, fill and spare cells). The plan's targets (868,000
+um2 of cells, 7.77 mm2, 79.4 mW) are met at the freeze with room to spare.
+
+Closure
+~~~~~~~
+
+Closure takes the frozen synthesis through the stages below, each a script
+that saves its database (``make b-final``; run record b-closure gives the
+times, about 10 minutes in all at 4 threads):
+
+#. Floorplan, pad ring, grid and scan swap, as at the freeze.
+#. Placement with the eight chains. Once global placement has run, every row
+   is trimmed so that no site lies within 2.04 um of a macro's west or east
+   side. The kit's rule NW.b1 wants 1.8 um of PWell between a macro's NWell,
+   which reaches its edge, and a cell's, which reaches 0.24 um past the cell,
+   and three halos of the freeze (1.44 and 1.92 um) are narrower. The rows
+   are trimmed after global placement because any change of the rows redraws
+   the placement, and the memory test's port-B reads, with about 0.4 ns
+   between the SRAM's read and the 8.0 ns crossing bound, do not survive
+   every draw.
+#. The scan_en tree, the spare groups, the clock trees, and setup and hold
+   repair in every mode.
+#. Global route, hold on the global routes, antenna diodes, filler cells and
+   detailed route.
+#. The ECO stage on the routed database, extracted as sign-off extracts:
+   the TAP's falling-edge TDO flop takes TCK from the pad ahead of the tree
+   (the pad passes a falling edge about 0.5 ns later than a rising one, which
+   put that flop 0.58 ns after the other TCK sinks), then electrical repair
+   with 15% margin, setup repair with 0.2 ns margin, hold repair with 0.1 ns
+   margin in every mode and corner, and an incremental route.
+#. The final database, DEF and netlist, and timing on extracted wires.
+#. The GDS: the cells' layouts merged, the kit's seal ring, our density
+   fill in tiles and the kit's fill of the two top metals (``make b-gds``).
+
+Spare cells are the released groups (two inverters, two buffers, two NAND2,
+two NOR2, an AOI21, an OAI21, a MUX2 and two flops, with four low ties),
+placed after the scan_en tree and ahead of the clock trees at 1% of the logic
+area, spread by unit with twice the weight in the transform, the mapper and
+out_copy: 44 groups and 748 cells (9,899 um2), 24 in u_fft, 8 in u_mapper, 5
+in u_out_copy, 2 in u_mbist and one each in u_chan_intlv, u_mac_rx,
+u_out_reader, u_reg_file and u_turbo_enc. The list of each run is
+``build/b/cts/spares.txt``.
+
+The classes of violation burned down on the way, each at its cause (run
+record b-closure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Found by
+     - Cause
+     - Fix
+   * - Crossing at a scan pin
+     - sign-off crossings, one item
+     - Chain 0 ends on a clk_sample flop in revision B's placement, and the
+       released scan constraints time dac_data[0] against clk_core
+     - Revision B's own scan pin constraints, dac_data[0] to [4] against
+       clk_sample
+   * - Well spacing beside macros
+     - sign-off DRC, 89 markers of NW.b1
+     - Rows within 2.04 um of three macro sides
+     - Rows trimmed after global placement
+   * - TCK skew
+     - own skew check, 0.586 ns
+     - The TDO flop's inverter at the end of a leaf, behind the pad's slower
+       falling edge
+     - The inverter takes TCK ahead of the tree (ECO stage): 0.052 ns
+   * - Hold margin
+     - the trial's 0.000 ns at u_ob_ram2's port A, fast corner
+     - Hold repaired with 0.05 to 0.1 ns margin on estimated wires only
+     - Hold repair with 0.1 ns margin on extracted wires in the ECO stage
+   * - Electrical
+     - 7 nets after the trees, 3 after routing
+     - Long routed nets on small drivers
+     - Repair with 15% margin in the ECO stage
+
+Utilization is held to 54% at placement, where it sets the die, and reported
+by cell class on the final database (``make b-utilization``), against the
+free area of 1,751,021 um2 (core less the notch and the macros with their
+halos):
+
+.. list-table:: Cell area by class (run b-closure, closure-3)
+   :header-rows: 1
+
+   * - Class
+     - Placed (um2)
+     - Placed
+     - Final (um2)
+     - Final
+   * - Logic
+     - 434,133
+     - 24.79%
+     - 432,791
+     - 24.72%
+   * - Flops
+     - 463,628
+     - 26.48%
+     - 463,628
+     - 26.48%
+   * - Clock gates
+     - 4,627
+     - 0.26%
+     - 4,627
+     - 0.26%
+   * - Scan
+     - 305
+     - 0.02%
+     - 6,394
+     - 0.37%
+   * - Ties
+     - 11,460
+     - 0.65%
+     - 11,460
+     - 0.65%
+   * - Repair buffers
+     - 59,754
+     - 3.41%
+     - 51,023
+     - 2.91%
+   * - Hold buffers
+     - 0
+     - 0.00%
+     - 33,668
+     - 1.92%
+   * - Clock buffers
+     - 0
+     - 0.00%
+     - 27,107
+     - 1.55%
+   * - Antenna cells
+     - 0
+     - 0.00%
+     - 152
+     - 0.01%
+   * - Spares
+     - 0
+     - 0.00%
+     - 9,899
+     - 0.57%
+   * - Total, fillers apart
+     - 973,906
+     - 55.62%
+     - 1,040,749
+     - 59.44%
+   * - Filler cells (not counted)
+     - 0
+     - 0.00%
+     - 687,052
+     - 39.24%
+
+The final layout holds 59.4% against 55.6% placed. Almost all of the 3.8
+points are hold, clock and repair buffers and the spare groups (release 1.0
+went from 55.7% to 58.0%).

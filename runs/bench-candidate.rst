@@ -110,6 +110,11 @@ other work at a load of about 16 on 15 cores, so the times are indicative.
      - ``make gatesim-candidate`` with ``-j 4``
      - PASS, 24 of 24 items
      - 20 min 5 s
+   * - gatesim-candidate-final (closure-3)
+     - ``make gatesim-candidate THREADS=4`` on main at 444a86f, cores 8 to 11,
+       on the closed layout (final DEF 9e33d6ca..., run record b-closure)
+     - PASS, 24 of 24 items
+     - 19 min 32 s
 
 Function
 ~~~~~~~~
@@ -311,5 +316,6 @@ Not run
 -------
 
 No whole sign-off run was made with the candidate, and its runs were not
-made in the team simulator. If the final database is built again, ``make
-gatesim-candidate`` repeats the gate simulation on it.
+made in the team simulator. The final database was built again in closure
+(run record b-closure), and ``make gatesim-candidate`` passed on the closed
+layout too (last row of the table above).
