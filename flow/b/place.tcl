@@ -43,7 +43,8 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # rows clear of the macros' wells
 # The kit's rule NW.b1 wants 1.8 um of PWell between a macro's NWell, which
 # reaches its west and east edges, and a cell's, which reaches 0.24 um past
-# the cell, so no site starts or ends within 2.04 um of such a side. The
+# the cell, so no site starts or ends within 2.04 um of such a side, in the
+# rows beside the macro and in a row that meets its corner. The
 # halos of 1.44 and 1.92 um on three sides left 89 markers. The rows are
 # trimmed only after global placement, since any change of the rows redraws
 # the whole placement, and the memory test's port-B reads, which have 0.4 ns
@@ -66,7 +67,7 @@ foreach row [$block getRows] {
   set step [$row getSpacing]
   foreach macro $macro_boxes {
     lassign $macro mx0 my0 mx1 my1
-    if {$my1 <= [$box yMin] || $my0 >= [$box yMax]} continue
+    if {$my1 + $well_clearance <= [$box yMin] || $my0 - $well_clearance >= [$box yMax]} continue
     if {$x0 >= $mx1 && $x0 < $mx1 + $well_clearance} {
       set x0 [expr {$x0 + int(ceil(double($mx1 + $well_clearance - $x0) / $step)) * $step}]
     }
