@@ -23,7 +23,7 @@ RULES = [
     ("scan", "name", r"scan_(en_buf|lockup|out_mux)_?\d+", "scan_en_buf<n>, scan_lockup_<n>, scan_out_mux_<n>"),
     ("clock gates", "master", r"sg13g2_s?lgcp_\d+", "sg13g2_slgcp_*, sg13g2_lgcp_*"),
     ("flops", "master", r"sg13g2_s?df\w+|sg13g2_dl\w+", "sg13g2_df*, sg13g2_sdf*, sg13g2_dl*"),
-    ("logic", "name", r"u_.*|_\d+_", "u_* and _<n>_ (synthesis)"),
+    ("logic", "name", r"u_.*|_\d+_|remap\d+", "u_* and _<n>_ (synthesis), remap<n> (logic rebuilt by setup repair)"),
 ]
 CLASSES = [rule[0] for rule in RULES]
 

@@ -43,6 +43,8 @@ NAMES = [
     ("u_core.u_jtag_tap.state[0]$_DFF_PN0_", "sg13g2_dfrbpq_1", "flops"),
     ("_031719_", "sg13g2_a22oi_1", "logic"),
     ("u_core.u_mapper._0042_", "sg13g2_nand2_1", "logic"),
+    ("remap14217", "sg13g2_xnor2_1", "logic"),
+    ("remap_7", "sg13g2_nand2_1", None),
     ("mystery_1", "sg13g2_nand2_1", None),
 ]
 
