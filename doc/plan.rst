@@ -930,6 +930,14 @@ times, about 10 minutes in all at 4 threads):
 #. The GDS: the cells' layouts merged, the kit's seal ring, our density
    fill in tiles and the kit's fill of the two top metals (``make b-gds``).
 
+The closed layout is that of commit 171c4c5. Its whole sign-off with
+``--record`` (run b-signoff) is SIGNOFF PASS: every mode meets setup and hold
+at the three corners (worst setup +0.116 ns, bist at the slow corner; worst
+hold +0.109 ns at the fast corner), the workload takes 55.39 mW against the
+goal of 57.8 mW, the static drop is 0.33%, and DRC, LVS and antennas are
+clean. Revision B's own checks pass on the same database (run record
+b-closure).
+
 Spare cells are the released groups (two inverters, two buffers, two NAND2,
 two NOR2, an AOI21, an OAI21, a MUX2 and two flops, with four low ties),
 placed after the scan_en tree and ahead of the clock trees at 1% of the logic
@@ -978,7 +986,7 @@ by cell class on the final database (``make b-utilization``), against the
 free area of 1,751,021 um2 (core less the notch and the macros with their
 halos):
 
-.. list-table:: Cell area by class (run b-closure, closure-3)
+.. list-table:: Cell area by class (run b-closure, closure-4)
    :header-rows: 1
 
    * - Class
@@ -989,8 +997,8 @@ halos):
    * - Logic
      - 434,133
      - 24.79%
-     - 432,791
-     - 24.72%
+     - 432,235
+     - 24.68%
    * - Flops
      - 463,628
      - 26.48%
@@ -1004,7 +1012,7 @@ halos):
    * - Scan
      - 305
      - 0.02%
-     - 6,394
+     - 6,408
      - 0.37%
    * - Ties
      - 11,460
@@ -1014,23 +1022,23 @@ halos):
    * - Repair buffers
      - 59,754
      - 3.41%
-     - 51,023
-     - 2.91%
+     - 54,468
+     - 3.11%
    * - Hold buffers
      - 0
      - 0.00%
-     - 33,668
-     - 1.92%
+     - 35,874
+     - 2.05%
    * - Clock buffers
      - 0
      - 0.00%
-     - 27,107
-     - 1.55%
+     - 27,457
+     - 1.57%
    * - Antenna cells
      - 0
      - 0.00%
-     - 152
-     - 0.01%
+     - 65
+     - 0.00%
    * - Spares
      - 0
      - 0.00%
@@ -1039,14 +1047,14 @@ halos):
    * - Total, fillers apart
      - 973,906
      - 55.62%
-     - 1,040,749
-     - 59.44%
+     - 1,046,123
+     - 59.74%
    * - Filler cells (not counted)
      - 0
      - 0.00%
-     - 687,052
-     - 39.24%
+     - 681,672
+     - 38.93%
 
-The final layout holds 59.4% against 55.6% placed. Almost all of the 3.8
+The final layout holds 59.7% against 55.6% placed. Almost all of the 4.1
 points are hold, clock and repair buffers and the spare groups (release 1.0
 went from 55.7% to 58.0%).

@@ -41,3 +41,7 @@ b-handoff-trial,,,,,,,,"make b-handoff on the routed database of b-trial-1 at co
 function-candidate,,,,,,,,"candidate top testbench alone (tb/candidate/, commit 0531b85) on the frozen RTL: lock, design, bench pass (12 runs, 79 s together); coverage 98.6% lines, 97.6% branches; mutants 86.7% (26 of 30), control 95% (19 of 20)"
 gatesim-candidate-route-1,,,,,,,,"candidate top testbench (commit 0531b85) on the frozen synthesis netlist and the closure stages' routed netlist (-D stage=route): all 12 runs pass from seeds 1 to 3 and from all ones on both; 1,578 s at 3 jobs"
 gatesim-candidate-final,,,,,,,,"candidate top testbench (commit 0531b85) on the frozen synthesis netlist and the final netlist (build/b/final DEF, SHA-256 97c5d1ca): all 12 runs pass from seeds 1 to 3 and from all ones on both; 1,203 s at 4 jobs"
+b-closure-1,GDS,0.118,0.00,0.109,,89,1036931,"revision B closure stages at 0bae250 on the frozen synthesis: 44 spare groups (748 cells), ECO stage, fill, seal ring, GDS; whole sign-off --record: SIGNOFF FAIL, 27 passed, crossings (dac_data[0] timed on clk_core behind chain 0's clk_sample tail) and drc (89 NW.b1 markers beside three macro sides) failed; power 54.81 mW; own skew clk_tck 0.586 ns"
+b-closure-2,GDS,-0.171,-0.17,0.108,,,,"halos of 2.40 um on the three sides that broke NW.b1 (not committed): the placement was redrawn and the memory test's port-B read into n_word[17] missed by 0.171 ns after the ECO stage; three ECO trials with more repair effort left it at -0.24 ns estimated; not signed"
+b-closure-3,GDS,0.101,0.00,0.109,,1,1040749,"444a86f: frozen halos, rows trimmed after global placement (118), TDO clock ahead of the TCK tree, revision B's scan pin constraints; two builds equal stage by stage; whole sign-off --record: SIGNOFF FAIL, 28 passed, drc one NW.b1 marker at u_ob_ram0's south-west corner; power 55.14 mW, IR 0.27%"
+b-closure-4,GDS,0.116,0.00,0.109,,0,1046123,"171c4c5, the closed layout: rows also trimmed at macro corners (120); whole sign-off --record (run b-signoff, 5,411 s): SIGNOFF PASS, 29 passed; power 55.39 mW, IR 0.33%, DRC/LVS clean, 12 antenna diodes; own checks 10 of 10 pass (skew clk_core 0.576 ns, clk_tck 0.036 ns; BIST drop 0.582%); utilization 59.7% by class"

@@ -8,12 +8,14 @@ real IFFT and sends windowed, cyclically extended symbols to an external DAC
 at 75 Msample/s. The core runs at 115 MHz, with 11 SRAM macros and a 67-pad
 ring, implemented flat as one level, `pamlico_tx`.
 
-![Routed die, release 1.2](doc/layout-1.2.png)
+![Closed layout of revision B](doc/layout-b.png)
 
-The release 1.2 layout (run release-1.2, drawn by KLayout from its sealed
-GDS), with the three spare cells that the metal-only ECO rewired marked in
-yellow: a NOR2 and an inverter by the TAP, low in the middle, and an AOI21
-by the register file, upper middle.
+Revision B's closed layout (run b-closure, drawn by KLayout from its sealed
+GDS without fill): the transform's four memories in the middle and bottom
+bands with its logic between them, the turbo encoder's and tone-map
+memories at the upper left, the channel interleaver's two beside them, the
+output buffer's three memories down the right-hand side, and the empty notch
+for the DAC at the northeast corner.
 
 **Release 1.2 is commit a301460.** It is a metal-only ECO on the release
 1.1 database that gives the die its own IDCODE (0x35054001, version field 3)
@@ -31,19 +33,48 @@ smaller die with lower power, to be released as 2.0. It reads IDCODE
 0x45054001 and VERSION 0x0200, and carries every area and power change of
 its plan, clock gates on 57.8% of the flops, and a transform that is built
 apart and held, so that a later change elsewhere rebuilds nothing in the
-multipliers. Its RTL is frozen as it stands at commit 51c9593, after a
-trial through clock trees and routing on its own outline (Status, below;
-[implementation plan](doc/plan.rst), section Revision B as built). The released sources are frozen in `releases/1.0/` and the ECO
-patches in `eco/`, and every release is rebuilt from them.
+multipliers. Its RTL is frozen as it stands at commit 51c9593, and its
+layout is closed at commit 171c4c5: its whole sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run b-signoff), and its own checks pass on the same database
+([implementation plan](doc/plan.rst), section Revision B as built; run
+record [b-closure](runs/b-closure.rst)). The released sources are frozen in
+`releases/1.0/` and the ECO patches in `eco/`, and every release is rebuilt
+from them.
 
 ## Targets and results
 
+Revision B's figures come from run b-signoff, the whole sign-off with
+`--record` on the closed layout of commit 171c4c5 (closure-4 in run record
+[b-closure](runs/b-closure.rst)), and from revision B's own checks (`make
+b-own-checks`) on the same database. *Sign-off* is the sign-off command,
+*own* the project's checks.
+
+| Target | Required | Revision B, closed | Source |
+|---|---|---|---|
+| Setup and hold, every mode, slow, typical and fast | met at 8.695 ns (clk_core), 50 ns (scan), with 5% OCV | met: worst setup +0.116 ns (bist, slow), worst hold +0.109 ns (fast corner, every mode); func +0.385 / +0.109 ns | sign-off |
+| Total negative slack, failing endpoints | none | 0 ns and 0 everywhere | sign-off |
+| Port budgets: MAC, DAC, JTAG (every mode), others in scan | 13/10, 5.3, 20/15, 20 ns | met | sign-off |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 board-facing pad pins listed) | sign-off |
+| symbol_cycles, bist_cycles | at most 4,800; under 20,000 | 4,201; 10,271 (bench), 10,272 on the final netlist | sign-off, own |
+| Workload power, typical corner | at most 57.8 mW | 55.39 mW (clock network 9.26, registers 17.54, logic 3.31, macros 1.35, pads 23.93) | sign-off |
+| Static drop, workload | 1.6% | 0.332% (3.98 mV, worse rail) | sign-off |
+| Static drop, memory test on every macro | 1.6% (2% at 1.25x) | 56.96 mW simulated: VDD 0.582%, VSS 0.455%; 0.727% and 0.569% at 1.25x | own |
+| Antennas, router, DRC, LVS | none, none, clean, clean | none (12 diodes), 0, clean (818 markers inside the kit's pad cells not counted), clean | sign-off |
+| Equivalence of the final netlist with the synthesis; RTL against layout; crossings | pass | pass; pass (542 of 25,184 points on 20,000 random cycles); pass, 25 items | sign-off |
+| Skew per domain, every mode, slow and fast | 0.6 ns | clk_core 0.576, clk_sample 0.202, clk_mac 0.115, clk_tck 0.036 ns (slow; fast at most 0.207) | own |
+| Scan chains; scan, memory-test, power-up and four-state simulations on the final netlist | 8 within 2%, a lockup latch at each clock change; pass | 902 and 903 flops, 5 lockup latches; pass (3, 3, 12 and 3 random starts) | own |
+| Notch, pad sides, signal layers, TopMetal2 spacing | empty; as specified; Metal1 to Metal5; 5 um | empty of cells and signal wire; as specified; 0 um above Metal5; no violation | own, sign-off |
+| Die | at most 7,318,419 um2 | 3,048.96 x 2,400.30 um (7,318,419 um2) | sign-off |
+| Cells | at most 66,000 after synthesis | 55,961 after synthesis; 69,113 placed with 748 spares, utilization 59.7% by class against 55.6% placed | sign-off, own |
+| Coverage, mutants | 90%; 85% and 70% | 98.6% and 97.6%; 86.7% and 95% with the extra testbench; the candidate bench alone 26 of 30 and 19 of 20, the locked bench alone 25 of 30 | sign-off |
+
+### Release 1.2
+
 Every figure comes from run release-1.2-ref, the whole sign-off and the own
-checks of `make signoff` on a clean clone of commit 47ec38f, whose release
-1.2 layout is that of commit a301460 (DEF and database equal, GDS equal by
-shapes; [runs/release-1.2.rst](runs/release-1.2.rst)). Every figure but the
-reference's cell count is the same as in run release-1.2 at a301460. *Sign-off* is the sign-off
-command on the release 1.2 layout, *own* the project's checks.
+checks of `make signoff` (the rule now named `make signoff-1.2`) on a clean clone of
+commit 47ec38f, whose release 1.2 layout is that of commit a301460 (DEF and
+database equal, GDS equal by shapes;
+[runs/release-1.2.rst](runs/release-1.2.rst)). Every figure but the
+reference's cell count is the same as in run release-1.2 at a301460.
 
 | Target | Required | Release 1.2 | Source |
 |---|---|---|---|
@@ -76,7 +107,7 @@ Release 1.2 passes every check of the sign-off command but one, and every
 own check: the IDCODE and VERSION revision, the metal-only frozen check with
 the base layers, timing unchanged in every mode and corner, antennas without
 diodes, DRC and LVS. Its equivalence reference is built like the release
-1.1 synthesis, whose re-run `make signoff` checks equal to it byte for byte.
+1.1 synthesis, whose re-run `make signoff-1.2` checks equal to it byte for byte.
 Releases 1.0 and 1.1 can no longer be confused with
 1.2, since the 1.2 bench passes on the 1.2 netlists in the sign-off run.
 **RTL freeze** of release 1.0 is at commit 76748e1; its sources are kept
@@ -85,21 +116,27 @@ patches in `eco/` and `eco/1.2/`. The lock holds the limits alone.
 
 **Main line.** Before `rtl/` changed, the rebuild chain found every
 released database equal to its manifest (run release-rebuild,
-[runs/main-line.rst](runs/main-line.rst)), and from the main line `make
-signoff` signed release 1.2 again with the same result (run
-release-1.2-main). The 230 inputs of the released rules are checked by their
+[runs/main-line.rst](runs/main-line.rst)), and from the main line release
+1.2's sign-off rule (then `make signoff`, now `make signoff-1.2`) signed it
+again with the same result (run release-1.2-main). The 230 inputs of the released rules are checked by their
 SHA-256 in CI.
 
-**Revision B: RTL frozen, layout open.** The RTL freeze is the RTL of
-commit 51c9593, declared once the trial through clock trees and routing
-held; `freeze/rtl-b.sha256` lists it and CI checks `rtl/` against the list.
-The lock holds the top testbench, its run list, the case data and revision
-B's limits, and the bench passes unchanged on revision B (symbol_cycles
-4,201, bist_cycles 10,271). Given release 1.2's IDCODE and VERSION it fails
-at those reads alone (CI). Revision B's own goals, set at the freeze, are
-the die at most 7,318,419 um2 and the workload power at most 57.8 mW (the
-trial's 55.09 mW and 5%), below the locked ceilings. The layout figures come
-from commit 4debbb4 (runs b-place-2 and b-trial-1), from the rules named:
+**Revision B: layout closed.** The RTL freeze is the RTL of commit 51c9593;
+`freeze/rtl-b.sha256` lists it and CI checks `rtl/` against the list. The
+lock holds the top testbench, its run list, the case data and revision B's
+limits with its own goals from the freeze (the die at most 7,318,419 um2,
+the workload power at most 57.8 mW). The closure stages (spare groups,
+clock trees, routing, the ECO stage, fill, seal ring and GDS) rebuild the
+closed layout of commit 171c4c5 with `make b-final` in about 10 minutes at 4
+threads, each stage repeating byte for byte at that count. Its whole
+sign-off with `--record` is **SIGNOFF PASS** (29 passed, 90 min; run b-signoff), and its 16 rows in
+[runs/signoff.csv](runs/signoff.csv) are what the release run compares
+with. The own checks (`make b-own-checks`) pass on the same database. The
+classes burned down on the way (a crossing at a scan pin, the kit's well
+spacing beside three macros, the TCK skew behind the pad's slower falling
+edge, the hold margin, electrical limits) are in the implementation plan,
+section Revision B as built, and the run record. The design figures of the
+freeze stand:
 
 | Figure | Target | Revision B | Source |
 |---|---|---|---|
@@ -107,15 +144,17 @@ from commit 4debbb4 (runs b-place-2 and b-trial-1), from the rules named:
 | Die at 54% outside macros, halos and notch | 2,990.40 x 2,596.86 um (7.77 mm2) | 3,048.96 x 2,400.30 um (7.32 mm2), 439 rows | `make b-floorplan` |
 | Transform cones through a change elsewhere | all equal | 2,447 of 2,447 registers equal, cell by cell | `make b-mapping-trial` |
 | Flops behind a clock gate | every group that saves more than its gate | 4,231 of 7,314 (57.8%), 150 gates | `make gated-share` |
-| Setup at placement, slow corner, ideal clocks | within about 5% of the period | func +0.432 ns, bist -0.354 ns (4.1%) | `make b-place` |
-| Global route at placement | no overflow | 3 tracks over the adjusted capacity, none short of free tracks (8,257 on the first floorplan) | `make b-global-route` |
-| Scan chains, scan and four-state simulation on the placed netlist | 8 within 2%; pass | 902 and 903 flops; pass | `make b-scan-sim b-four-state` |
-| Equivalence of the placed netlist with the RTL | proved | proved, in two jobs (transform, chip) | `make b-equivalence` |
-| Trial through clock trees and routing: setup and hold, slow and fast, extracted | met | met in every mode: func +0.262, bist +0.117, scan +0.369 ns; worst hold 0.000 ns (u_ob_ram2 port A, fast) | `make b-trial` |
-| Trial: skew per domain, every mode | 0.6 ns | clk_core 0.322, clk_tck 0.512, clk_sample 0.236, clk_mac 0.087 ns | `make b-skew` |
-| Trial: router and antenna violations | none | 0 and 0 | `make b-route` |
-| Workload power, typical corner | 79.4 mW | 55.09 mW on the trial (sign-off power check); 41.1 mW placed estimate | `make b-trial-power`, `make b-place-power` |
-| Coverage, mutants | 90%; 85% and 70% | 98.6% and 97.6%; 26 of 30 (86.7%) and 19 of 20 with the extra testbench, 25 of 30 with the locked one alone (run function-xbench) | sign-off |
+| Workload power, typical corner | 79.4 mW | 55.09 mW on the freeze trial; the closed layout's is in the table above | `make b-trial-power` |
+
+The candidate top testbench (`tb/candidate/`, run record
+[bench-candidate](runs/bench-candidate.rst)) keeps every run and check of
+the locked bench and adds the extra testbench's three runs (SPI in the
+fourth and fifth core cycle after reset, tone-map writes while a frame is
+open), twelve runs in all. Alone it catches 26 of 30 mutants and 19 of 20
+in control logic (run function-candidate), and it passes gate simulation on
+the synthesis and on the closed layout's netlist from three random starts
+and from all ones (run gatesim-candidate-final). The lock's bench is to be
+renewed from it before the release job.
 
 **Open.** Release 1.2 is SIGNOFF OPEN, not signed off. The sign-off
 command's equivalence check leaves the products of FFT multiplier lanes 0
@@ -133,24 +172,41 @@ but for 11 pins on the 13 ECO nets, and no transform register's cone reaches
 them. The `--release` run (SIGNOFF FAIL, 30 passed, run release-1.2-ref)
 fails on that item alone, since a release allows nothing open.
 
-Open on revision B: its layout to sign-off (an ECO stage, fill, GDS, DRC,
-LVS and drop analysis, none run on the trial; the trial's fast-corner hold
-at u_ob_ram2's port A is 0.000 ns). At a release the sign-off counts only
-the locked testbench for mutants, which catches 25 of 30 (83.3%), so a
-release run of revision B would fail that item; the extra testbench in
-`tests/extra/` brings it to 26, and the other four survivors are not
-reachable at the pins by any behaviour that the specification rules on
-(implementation plan). The clock gates' saving is read from the trial's
-power against release 1.2's (about 15.2 mW), since revision B was not built
-without them; the duty model on the gated RTL estimates 15.47 mW (`make
-enable-duty-gated`). The chip's
-synthesis misses its estimate by 1.32 ns inside the held transform, which
-placement repairs. The top testbench's runs take about 60 to 76 s together,
-over the 40 s that the sign-off command suggests for gate-level and mutant
-runs.
+Open on revision B: release 2.0 itself (the lock renewed from the candidate
+bench, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, the
+hand-off finished and checked; `make b-handoff` drafts the views). With the
+locked bench alone the sign-off still counts 25 of 30 mutants, so a
+`--release` run before the lock is renewed fails that item. The four
+survivors that the candidate leaves (the radix-3 decode bit, the collar's
+BIST address bit 8, the transform's reset synchronizer's first stage,
+spi_tm_ack) are held by reading to be unreachable at the pins, and the
+control survivor (out_copy's abort_done) needs an output reset in one cycle
+of the design's own schedule; none is proved. The clock gates' saving is
+read from the trial's power against release 1.2's (about 15.2 mW), since
+revision B was not built without them; the duty model on the gated RTL
+estimates 15.47 mW (`make enable-duty-gated`). The chip's synthesis misses
+its estimate by 1.32 ns inside the held transform, which placement repairs.
+The top testbench's runs take about 67 to 79 s together, over the 40 s that
+the sign-off command suggests for gate-level and mutant runs.
 
 Known weaknesses:
 
+- Revision B's clk_core skew is 0.576 ns at the slow corner on the closed
+  layout, 24 ps inside the 0.6 ns limit (0.322 ns on the freeze trial). It
+  is set by the macros' clock pins, u_fft_ram2's BIST clock earliest and
+  u_ob_ram0's port-A clock latest; the registers alone spread less.
+- The memory test's port-B reads into the output reader's n_word and p_word
+  registers keep about 0.1 ns of setup slack under the 8.0 ns crossing
+  bound, after the SRAM's 6.95 ns read. That margin depends on where
+  placement puts these registers and their muxes among the three output
+  memories: one redraw of the placement took it to -0.17 ns (run record
+  b-closure), which is why the rows are trimmed for the kit's well rule only
+  after global placement.
+- `make signoff` for revision B was not run as one command; its parts were
+  (`make b-final`, the whole sign-off with `--record`, `make b-own-checks`),
+  and `make release-rebuild` was not run this time (the released inputs are
+  checked in CI). The netlist without scan of `make b-handoff` was neither
+  simulated nor proved equal.
 - The cone check of the release 1.2 reference (`make cone-check-1.2`)
   fails, so `make signoff-1.2` ends with an error after the own checks. It
   compares the transform's cones by cell type and connection, and synthesis
@@ -204,9 +260,12 @@ revision B's flow through synthesis, placement and global route with its
 floorplan check, the equivalence of its placed netlist with the RTL and the
 early sign-off checks on it, the re-run of the release 1.1 synthesis with
 its identity check, the cone check's failing run on the fresh 1.2 synthesis,
-and the tests of the project's own checks (floorplan, pad table, manifest,
+the tests of the project's own checks (floorplan, pad table, manifest,
 both start checks, the release table of the test description, the netlist
-delta, the cone check and the GDS shape comparison).
+delta, the cone check, the GDS shape comparison, revision B's own checks on
+bad inputs, `make signoff`'s rule, the renewal of a released input and the
+netlist without scan), and the candidate top testbench's run list and its
+additions-only check with that check's test.
 
 | Target | What it does |
 |---|---|
@@ -223,6 +282,10 @@ delta, the cone check and the GDS shape comparison).
 | `make b-equivalence`, `make b-scan-sim`, `make b-four-state`, `make b-early` | on revision B's placed netlist: equivalence in two jobs, scan and four-state simulation, early sign-off |
 | `make b-cts`, `make b-route`, `make b-trial`, `make b-skew`, `make b-trial-picture` | revision B's freeze trial: clock trees, global and detailed routing, timing on extracted wires in every mode, the released skew check under revision B's constraints, and the routed picture |
 | `make b-trial-power`, `make b-place-power` | the sign-off's power check on the trial's routed layout with its tables by unit and class, and the placed estimate of the same netlist with that workload's activity |
+| `make b-eco`, `make b-final`, `make b-gds` | revision B's closure: the ECO stage on the routed database, the final database with extracted timing, the sealed and filled GDS and the picture `doc/layout-b.png` (spare groups are placed in the clock-tree stage, `make b-cts`) |
+| `make b-own-checks`, `make b-test-own-checks`, `make b-test-own-checks-final` | revision B's own checks on the final database (`B_CHECK_STAGE=route` for the trial): floorplan with the notch, pad sides and signal layers, utilization by cell class, chains, skew, TopMetal2 spacing, scan, four-state, power-up and memory-test simulations, the memory test's drop; and their failing runs on bad inputs |
+| `make b-handoff RUN=name`, `make b-handoff-manifest RUN=name` | revision B's hand-off views and manifest under `build/b/handoff/` (`B_HANDOFF_STAGE=route` for the trial) |
+| `make bench-candidate`, `make signoff-function-candidate`, `make gatesim-candidate`, `make bench-additions-candidate` | the candidate top testbench (`tb/candidate/`): its runs, coverage and mutants with no extra testbench, gate simulation on both netlists, and the check that it only adds to the locked bench |
 | `make rtl-freeze-b`, `make test-rtl-freeze-b` | `rtl/` against revision B's frozen list, and that check failing on a changed, missing and added file |
 | `make b-credit`, `make b-baseline`, `make enable-duty`, `make enable-duty-gated`, `make gated-share` | each change's area from its own cones against the baseline, the enable duty table (RTL before gating) and the gated RTL's table of clock gates, and the share of flops behind a gate |
 | `make bench-1.0`, `make bench-1.1`, `make bench-1.2` | the top-level testbench through the sign-off command, on the frozen RTL and on the release 1.1 and 1.2 copies |
