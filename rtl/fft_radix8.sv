@@ -90,10 +90,10 @@ module fft_radix8 (
 
   // two four-point transforms, even outputs from the sums, odd from the turned differences
   always_comb begin
-    logic signed [17:0] even_e0_re;
-    logic signed [17:0] even_e0_im;
-    logic signed [17:0] even_e1_re;
-    logic signed [17:0] even_e1_im;
+    logic signed [18:0] even_e0_re;
+    logic signed [18:0] even_e0_im;
+    logic signed [18:0] even_e1_re;
+    logic signed [18:0] even_e1_im;
     logic signed [17:0] even_e2_re;
     logic signed [17:0] even_e2_im;
     logic signed [17:0] even_t_re;
@@ -107,10 +107,10 @@ module fft_radix8 (
     logic signed [18:0] odd_t_re;
     logic signed [18:0] odd_t_im;
 
-    even_e0_re = 18'(sum_re_qq[0]) + 18'(sum_re_qq[2]) + 18'sd2;
-    even_e0_im = 18'(sum_im_qq[0]) + 18'(sum_im_qq[2]) + 18'sd2;
-    even_e1_re = 18'(sum_re_qq[0]) - 18'(sum_re_qq[2]) + 18'sd2;
-    even_e1_im = 18'(sum_im_qq[0]) - 18'(sum_im_qq[2]) + 18'sd2;
+    even_e0_re = 19'(sum_re_qq[0]) + 19'(sum_re_qq[2]) + 19'sd2;
+    even_e0_im = 19'(sum_im_qq[0]) + 19'(sum_im_qq[2]) + 19'sd2;
+    even_e1_re = 19'(sum_re_qq[0]) - 19'(sum_re_qq[2]) + 19'sd2;
+    even_e1_im = 19'(sum_im_qq[0]) - 19'(sum_im_qq[2]) + 19'sd2;
     even_e2_re = 18'(sum_re_qq[1]) + 18'(sum_re_qq[3]);
     even_e2_im = 18'(sum_im_qq[1]) + 18'(sum_im_qq[3]);
     even_t_re = 18'(sum_re_qq[1]) - 18'(sum_re_qq[3]);

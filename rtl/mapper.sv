@@ -514,6 +514,15 @@ module mapper (
   assign tm_wdata   = {4{spi_data_q}};
   assign tm_wmask   = 64'hffff << {spi_slice_q, 4'd0};
 
+  // A write that lands in a map's words clears that map's valid bit, and one in the mask's
+  // words clears every bit, as a mask count does, so that no count outlives its words. The
+  // clear reaches the count in the cycle of the write and drops its reads in flight.
+  logic       spi_landed;
+  logic [5:0] words_changed;
+
+  assign spi_landed    = spi_grant && spi_write_q && !spi_refuse;
+  assign words_changed = !spi_landed ? 6'd0 : (spi_region == 3'd5) ? 6'h3f : 6'd1 << spi_region;
+
   logic spi_take;
   logic spi_pending_clk;
   logic spi_request_clk;
@@ -581,7 +590,7 @@ module mapper (
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .map_valid_set   (map_valid_set),
-    .map_valid_clear (map_valid_clear),
+    .map_valid_clear (map_valid_clear | words_changed),
     .map_valid       (map_valid),
     .map_bits        (map_bits),
     .robo_bits       (robo_bits),

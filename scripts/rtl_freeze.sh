@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Write or check the list of revision B's frozen RTL files with their SHA-256.
-# usage: rtl_freeze.sh --write|--check LIST [ROOT]
+# usage: rtl_freeze.sh --write|--check LIST [ROOT] [REASON]
 set -euo pipefail
 mode=$1
 list=$(realpath -m "$2")
+reason=${4:-}
 cd "${3:-.}"
 
 files() {
@@ -14,6 +15,9 @@ case $mode in
   --write)
     {
       echo "# Revision B's RTL at its freeze, made by scripts/rtl_freeze.sh --write"
+      if [ -n "$reason" ]; then
+        echo "# $reason"
+      fi
       files | xargs sha256sum
     } > "$list"
     ;;
@@ -32,7 +36,7 @@ case $mode in
     exit $status
     ;;
   *)
-    echo "usage: rtl_freeze.sh --write|--check LIST [ROOT]"
+    echo "usage: rtl_freeze.sh --write|--check LIST [ROOT] [REASON]"
     exit 2
     ;;
 esac
