@@ -7,6 +7,13 @@
 # unrelated clock, both in out_reader and both from out_copy's held
 # descriptor (sym_desc[2], through accept): u_sample_gate and u_n_row_gate.
 # Run record b-crossings tells how they were found.
+#
+# In scan capture the tester pulses clk_core and clk_sample together, on one
+# waveform (test description, tester waveforms), so the paths between
+# out_reader and out_copy are synchronous there: their hold is timed and
+# repaired like any other path. In scan shift the flops take their scan inputs
+# and scan_en holds the clock gates open, so the cuts below stand there as in
+# the other modes. The mode file sets scan_capture.
 proc crossing_endpoints {pattern} {
   set pins {}
   foreach pin [all_registers -data_pins] {
@@ -25,7 +32,9 @@ proc crossing_endpoints {pattern} {
 # acknowledge. A bound under one core period keeps the Gray bits in order.
 set copy_inputs [crossing_endpoints u_core.u_out_copy.*]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_sample] -to $copy_inputs
-set_false_path -hold -from [get_clocks clk_sample] -to $copy_inputs ;# the synchronizer or the held data takes care of hold
+if {!$scan_capture} {
+  set_false_path -hold -from [get_clocks clk_sample] -to $copy_inputs ;# the synchronizer or the held data takes care of hold
+}
 
 # out_copy and the register file to out_reader: the request toggle, the held
 # descriptor, the reset request and the datapath reset level. The descriptor
@@ -34,7 +43,9 @@ set_false_path -hold -from [get_clocks clk_sample] -to $copy_inputs ;# the synch
 # the output buffer's port-B reads come across here too.
 set reader_inputs [crossing_endpoints u_core.u_out_reader.*]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to $reader_inputs
-set_false_path -hold -from [get_clocks clk_core] -to $reader_inputs ;# the synchronizer or the held data takes care of hold
+if {!$scan_capture} {
+  set_false_path -hold -from [get_clocks clk_core] -to $reader_inputs ;# the synchronizer or the held data takes care of hold
+}
 
 # TAP to the memory test: the start toggle into its synchronizer.
 set bist_inputs [crossing_endpoints u_core.u_mbist.*]

@@ -1,6 +1,7 @@
 # Functional mode, revision B
 
 set scan_mode 0
+set scan_capture 0
 source constraints/clocks.tcl
 
 # Scan and its shift are off in this mode.

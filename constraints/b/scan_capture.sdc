@@ -1,6 +1,7 @@
 # Scan capture mode, revision B
 
 set scan_mode 1
+set scan_capture 1
 source constraints/clocks.tcl
 
 # The tester holds test_mode high through scan.

@@ -1,6 +1,7 @@
 # Scan shift mode, revision B
 
 set scan_mode 1
+set scan_capture 0
 source constraints/clocks.tcl
 
 # The tester holds test_mode high through scan.
