@@ -36,7 +36,7 @@ word is 16 bits, and the last payload word carries ``mac_last``.
      - Values
    * - 2:0
      - map
-     - tone map 0 to 4; 5 to 7 are refused. Ignored for ROBO frames
+     - tone map 0 to 4 in a normal frame, where 5 to 7 are refused. Ignored, whatever its value, in a ROBO frame
    * - 4:3
      - robo
      - 0 normal, 1 two copies, 2 four copies, 3 five copies
@@ -64,9 +64,11 @@ up to and including the word with ``mac_last``. The MAC must end every frame
 that it starts with ``mac_last``. When ``mac_last`` comes early, mac_rx pads
 the frame with zero words and sets ``STATUS.framing_error``. When it comes
 late, the extra words are discarded up to ``mac_last`` and the same bit is set.
-After a datapath reset in the middle of a frame, mac_rx discards words up to
-and including the next ``mac_last`` before it looks for a descriptor. A word
-with ``mac_last`` that arrives while no frame is open is discarded.
+A refused frame never sets ``STATUS.framing_error``. A datapath reset comes in
+the middle of a frame when the frame's first word has moved at the port and
+its ``mac_last`` has not. After such a reset, mac_rx discards words up to and
+including the next ``mac_last`` before it looks for a descriptor. A word with
+``mac_last`` that arrives while no frame is open is discarded.
 
 Scrambler
 ~~~~~~~~~
@@ -437,22 +439,30 @@ of map m holds carriers 16 i to 16 i + 15, carrier 16 i + c in bits 4c + 3 to
 3 of the nibble) and reference phase (bits 2:0). Carriers 1,155 and above are
 ignored.
 
-Software writes the mask and the maps, sets the mask bit of ``MAP_VALID``,
-and then sets the bits of the maps. The mapper then
-counts the map's bits per symbol (over the unmasked carriers) in at most 200
-core cycles and only then shows the bit as set. Bits set in one write are
-counted one after another, the mask first. Setting the mask bit counts the
-unmasked carriers for ROBO and clears every map's valid bit, since their counts
-depend on the mask. The tone maps, their valid bits and their counts are kept
-through a datapath reset, so software may set up maps while the datapath is
-held in reset. A frame whose map (or, for
+Software writes the mask and the maps, sets the mask bit of ``MAP_VALID``, and
+then sets the bits of the maps. The mapper then counts the map's bits per
+symbol (over the unmasked carriers) in at most 200 core cycles and only then
+shows the bit as set. Bits set in one write are counted one after another, the
+mask first. Writing 1 to a bit that is already set counts the map again, and
+until that count ends the bit reads 0 and frames on that map are refused.
+Setting the mask bit counts the unmasked carriers for ROBO and clears every
+map's valid bit, since their counts depend on the mask. The tone maps, their
+valid bits and their counts are kept through a datapath reset, so software may
+set up maps while the datapath is held in reset. A frame whose map (or, for
 ROBO, the mask) is not valid is refused.
 
 While a frame is open, SPI writes to its map's words, and to the mask words,
-are ignored and set ``STATUS.map_write_refused``. Writes to the other maps
-land at once. A tone-map switch happens between frames. The mapper reads the
-next frame's first map and mask words before the last symbol of the current
-frame ends, so the bit pointer does not stall at the switch.
+are ignored and set ``STATUS.map_write_refused``. This covers words 80 m to
+80 m + 79 of the frame's map m and words 400 to 511 of the mask. A ROBO frame
+protects the mask alone. Writes to the other maps land at once. A tone-map
+switch happens between frames. The mapper reads the next frame's first map and
+mask words before the last symbol of the current frame ends, so the bit pointer
+does not stall at the switch.
+
+A write that lands in map m's words clears bit m of ``MAP_VALID`` and drops a
+count of map m in progress. One that lands in the mask's words clears every
+bit, as setting the mask bit does, and drops any count. Software therefore
+sets the bits again after changing a map or the mask.
 
 SPI reads and writes of the tone-map memory share it with the mapper. The
 mapper has priority, and an SPI access waits at most 8 core cycles.
@@ -490,8 +500,11 @@ finishes its current symbol period with ``dac_txen`` low and then waits. While
 the output reset is asserted ``dac_txen`` is low, ``dac_data`` is zero, and
 out_copy discards the symbol that it is copying: it releases that symbol's
 bank words to the mapper and announces the next complete symbol only after the
-reader has come out of reset. The output-buffer crossing is reset as one unit.
-Both ends restart only after a request and acknowledge have gone around the
+reader has come out of reset. An output reset thus loses at most two symbols.
+The one on air is cut, and the one that out_copy holds, whether being copied
+or waiting for the reader, is dropped. It does not set
+``STATUS.dac_underrun``. The output-buffer crossing is reset as one unit. Both
+ends restart only after a request and acknowledge have gone around the
 crossing, so the Gray-coded pointer never jumps while the other side samples
 it. ``STATUS.dp_busy`` and ``STATUS.out_busy`` stay high until that handshake
 has completed, and no port accepts a transfer while the logic behind it is in
@@ -509,9 +522,10 @@ The whole test takes under 20,000 core cycles. BIST is started through the TAP
 and runs with test_mode low. Start first asserts the datapath and output
 resets. BIST_EN changes only while every MEN and BIST_MEN is low and the
 macro's clocks are gated off for a cycle on either side. When the test ends
-the tone maps are marked invalid and the datapath reset stays asserted until
-software clears it. While test_mode is high, BIST_EN and every MEN are held
-low.
+the tone maps are marked invalid, and both resets stay asserted, with
+``CONTROL`` reading 0x0003, until software clears them. While the test runs,
+tone-map and ``MAP_VALID`` writes are ignored and tone-map reads return 0.
+While test_mode is high, BIST_EN and every MEN are held low.
 
 Each macro has a collar beside it that drives its BIST port and compares
 every read with the value that the march expects, two cycles after the
@@ -615,9 +629,10 @@ values of release 1.2 were chosen because spare cells of release 1.1 can make
 them in metal alone (Release history, Release 1.2).
 
 The RTL of the main line is revision B, to be released as 2.0, and reads its
-values. Its function is release 1.2's. The top testbench takes the expected
-values from the bench defines of the design file, so the same bench checks
-any release given that release's values.
+values. Its function is release 1.2's, but for the two faults that it mends
+(Release history, Faults of releases 1.0 to 1.2). The top testbench takes the
+expected values from the bench defines of the design file, so the same bench
+checks any release given that release's values.
 
 Clocks
 ------
