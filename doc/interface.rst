@@ -96,37 +96,48 @@ MAC port
 
 The MAC samples ``mac_ready`` and drives ``mac_data``, ``mac_valid`` and
 ``mac_last`` on the rising edge of ``mac_clk``. A word moves at a rising edge
-where ``mac_valid`` and ``mac_ready`` are both high. ``mac_ready`` is low while
-rst_n or the datapath reset is asserted, and until the reset handshake has
-completed, and it falls within 250 ns of a register write that asserts a
-reset or of a BIST start. After a datapath reset in mid-frame the die takes
-and drops words up to the next ``mac_last``. rst_n clears that state too, so
-after rst_n in mid-frame the MAC ends the interrupted frame with a word that
-carries ``mac_last``, which the die drops, or starts a new frame.
+where ``mac_valid`` and ``mac_ready`` are both high. ``mac_ready`` is low
+while rst_n or the datapath reset is asserted, and until the reset handshake
+has completed, and it falls within 250 ns of a register write that asserts a
+reset or of a BIST start. After a datapath reset in mid-frame, that is once a
+frame's first word has moved at the port and before its ``mac_last`` has, the
+die takes and drops words up to the next ``mac_last``. rst_n clears that state
+too, so after rst_n in mid-frame the MAC ends the interrupted frame with a
+word that carries ``mac_last``, which the die drops, or starts a new frame.
 
 DAC port
 ~~~~~~~~
 
 ``dac_data`` and ``dac_txen`` change after the rising edge of ``dac_clk`` and
 are stable at the next one. One sample is sent every period while ``dac_txen``
-is high.
+is high. ``dac_txen`` falls within 250 ns of a register write that asserts
+either reset.
 
 SPI
 ~~~
 
 Mode 0, most significant bit first. A transaction starts when ``spi_cs_n``
 falls, with a command byte, 0x02 to write or 0x03 to read, then a 16-bit
-register address. A write then takes 16-bit data words. A read sends eight
-dummy bits and then 16-bit data words on ``spi_miso``, changed on the falling
-edge of ``spi_sck``. The address steps by one after each word, so a burst
-reads or writes consecutive registers. Raising ``spi_cs_n`` ends the
-transaction, and a partial word is dropped. A transaction whose ``spi_cs_n``
-falls while rst_n is low, or within four core cycles after its release, is
-ignored whole. ``spi_cs_n`` must stay high for at
-least 200 ns between transactions.
+register address. A command byte other than 0x02 or 0x03 makes the target
+ignore the rest of the transaction. A write then takes 16-bit data words. A
+read sends eight dummy bits and then 16-bit data words on ``spi_miso``,
+changed on the falling edge of ``spi_sck``. The address steps by one after
+each word, so a burst reads or writes consecutive registers. Raising
+``spi_cs_n`` ends the transaction, and a partial word is dropped. A
+transaction whose ``spi_cs_n`` falls while rst_n is low, or within four core
+cycles after its release, is ignored whole.
+
+The target samples its pins with the core clock, so it needs these times at
+the pins. ``spi_cs_n`` falls at least 25 ns before the first rising edge of
+``spi_sck`` and rises at least 25 ns after the last. ``spi_mosi`` is stable
+from 25 ns before each rising edge to the falling edge after it. ``spi_sck``
+is high and low for at least 50 ns each, and ``spi_cs_n`` stays high for at
+least 200 ns between transactions. ``spi_miso`` is valid at the next rising
+edge.
 
 A read of an unused address returns zero. A write to an unused or read-only
-address is ignored.
+address is ignored. Unused bits of CONTROL and IRQ_ENABLE read 0 and ignore
+writes.
 
 Registers
 ---------
@@ -168,7 +179,7 @@ Registers
      - MAP_VALID
      - RW
      - 0x0000
-     - bits 4:0 tone maps 0 to 4, bit 5 the mask. Writing 1 starts the count of that map and sets the bit when done; writing 0 clears it
+     - bits 4:0 tone maps 0 to 4, bit 5 the mask. Writing 1 starts the count of that map and sets the bit when done; writing 0 clears it. Writing 1 to a bit that is already set counts the map again, and until that count ends the bit reads 0 and frames on that map are refused. A tone-map write that lands in map m's words clears bit m, and one in the mask's words clears every bit
    * - 0x0006
      - BIST_STATUS
      - R
@@ -178,12 +189,12 @@ Registers
      - FRAME_COUNT
      - R
      - 0x0000
-     - frames taken, modulo 2^16
+     - frames taken, modulo 2^16, counted when mac_rx takes the block count. A frame that a reset drops before that is not counted
    * - 0x0008
      - SYMBOL_COUNT
      - R
      - 0x0000
-     - symbols sent, modulo 2^16
+     - symbols sent, modulo 2^16, counted at the end of each symbol period. A symbol cut short by a reset is not counted
    * - 0x0009
      - REFUSED_COUNT
      - R
@@ -243,8 +254,6 @@ The values are codes and are compared for equality. A die that reads 0x0001
 TAP after rst_n before a BIST_CTRL update (JTAG, below), as release 1.1
 requires.
 
-The main line reads release 1.2's values until revision B sets its own.
-
 When several requests meet
 --------------------------
 
@@ -263,7 +272,7 @@ When several requests meet
      - at the symbol boundary, without a stall
    * - BIST start in mid-frame
      - datapath and output resets asserted first; the frame is lost, mac_ready and dac_txen are low within 250 ns, maps are invalid after the test
-   * - datapath reset in mid-frame
+   * - datapath reset in mid-frame, once a frame's first word has moved at the port and before its mac_last has
      - the frame is lost; mac_rx drops words up to the next mac_last; the reader ends its symbol period with dac_txen low
    * - output reset during a copy
      - the symbol being copied is dropped, its bank words are released, later symbols go out after the handshake
@@ -293,7 +302,7 @@ outside them, so the delay does not show at the pin.
      - 32 bits, 0x15054001 in releases 1.0 and 1.1, 0x35054001 in release 1.2, 0x45054001 in revision B
    * - BIST_CTRL
      - 0b0100
-     - 1 bit; a 1 shifted in and updated starts the memory test, once the TAP has been reset after rst_n (below)
+     - 1 bit; a 1 shifted in and updated starts the memory test, once the TAP has been reset after rst_n (below). An update while the test runs is ignored
    * - BIST_STATUS
      - 0b0101
      - 16 bits, as the BIST_STATUS register
@@ -305,11 +314,10 @@ rst_n does not reset the TAP, and the TAP's flops power up at random. After
 rst_n rises, a BIST_CTRL update starts the memory test only if the TAP has
 been in Test-Logic-Reset since then. The host puts it there with
 ``jtag_trst_n`` low for at least 50 ns, or with five rising edges of
-``jtag_tck`` while ``jtag_tms`` is high. The TAP must stay in
-Test-Logic-Reset for at least four clk_core cycles (35 ns), which one TCK
-period at 20 MHz gives. A TAP held in Test-Logic-Reset while
-rst_n rises (``jtag_trst_n`` pulsed at power-up and ``jtag_tck`` still) needs
-no further reset. An update before that is ignored, and BIST_STATUS then
-shows the test neither running nor done. The rule applies after every rst_n.
-Whatever the TAP holds at power-up, the memory test starts only on such an
-update.
+``jtag_tck`` while ``jtag_tms`` is high. The TAP must stay in Test-Logic-Reset
+for at least four clk_core cycles (35 ns) after rst_n has risen, which one TCK
+period at 20 MHz gives. A TAP held in Test-Logic-Reset while rst_n rises
+(``jtag_trst_n`` pulsed at power-up and ``jtag_tck`` still) needs no further
+reset. An update before that is ignored, and BIST_STATUS then shows the test
+neither running nor done. The rule applies after every rst_n. Whatever the TAP
+holds at power-up, the memory test starts only on such an update.
