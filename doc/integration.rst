@@ -33,12 +33,13 @@ resized or moved. Its timing and power are those of release 1.1 (run
 release-1.2), and its sign-off is open on the equivalence check alone
 (release history).
 
-The sources in ``rtl/`` and ``tb/`` are the main line: the release 1.2
-function as plain RTL, with the release 1.1 start-up rule for the memory
-test, and revision B's IDCODE and VERSION. No layout has been built from
-them yet. Revision B is the same die made smaller, to be released as 2.0, and
-the released layouts above are rebuilt from their own frozen sources
-(release history, Rebuilding a release).
+The sources in ``rtl/`` and ``tb/`` are the main line, revision B: the release
+1.2 function as plain RTL, with the release 1.1 start-up rule for the memory
+test, the two faults of the released dies mended (release history, Faults of
+releases 1.0 to 1.2) and revision B's IDCODE and VERSION. Revision B is the
+same die made smaller, to be released as 2.0, and the released layouts above
+are rebuilt from their own frozen sources (release history, Rebuilding a
+release).
 
 Die and pads
 ------------
@@ -224,7 +225,12 @@ and clk_sample.
    datapath and the output stay in reset (CONTROL reads 0x0003).
 3. Write the mask and the tone maps through the TONE_MAP window, set the mask
    bit of MAP_VALID, then set the bits of the maps in use. Each map is counted
-   in at most 200 core cycles.
+   in at most 200 core cycles. Adding a map later means writing 1 to the mask
+   and to every map in use, since a bit written 0 is cleared. Writing 1 to a
+   bit that is already set counts the map again, and until that count ends the
+   bit reads 0 and frames on that map are refused. A write to a map's words
+   clears its bit, and one to the mask's words clears every bit, so the bits
+   are set again after a map or the mask changes.
 4. Set IRQ_ENABLE as wanted, then write CONTROL to 0. Poll STATUS until
    dp_busy and out_busy are low. mac_ready rises after that.
 
