@@ -408,3 +408,24 @@ To rebuild release 1.2, ``make eco-2`` builds its layout and its reference,
 ``make signoff-1.2`` runs the cone check, the sign-off and the own checks,
 and ``make handoff-1.2 RUN=name`` writes its hand-off views. ``make
 reference-trials-1.2`` rebuilds the three further references.
+
+Faults of releases 1.0 to 1.2
+-----------------------------
+
+Releases 1.0, 1.1 and 1.2 have two faults that revision B mends. Their frozen
+sources stay as they are, so the faults stay in those dies.
+
+- The radix-8 butterfly forms e1 + 2 in 18 bits, so in any radix-8 pass it
+  wraps where e1 = a(0) - a(2) reaches +131,070 (u(0) = u(4) = 32,767 and
+  u(2) = u(6) = -32,768 in one part). v(2) and v(6) of that part then come
+  out 65,536 too low before saturation, and a full-scale positive peak can
+  leave as -32,768.
+- A tone-map write to the words of a valid map, or to the mask's words,
+  leaves the old count in force. A frame on a map rewritten to carry no bits
+  is then taken and never ends, and one on a map rewritten above the
+  sustained set is taken.
+
+Software for these dies therefore writes a map's MAP_VALID bit 0 before it
+changes the map's words and sets the bit again afterwards. Before it changes
+the mask's words it writes every bit 0, since every map's count depends on the
+mask, and afterwards it sets the mask bit and then the bits of the maps.
