@@ -16,16 +16,17 @@ B_HANDOFF_VIEWS := $(B_HANDOFF_DIR)/pamlico_tx.v $(B_HANDOFF_DIR)/pamlico_tx.lef
 B_HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(B_HANDOFF_DIR)/pamlico_tx_$(corner).lib \
   $(B_HANDOFF_DIR)/pamlico_tx_$(corner).spef)
 B_HANDOFF_CHAINS := $(B_HANDOFF_DIR)/scan_chains.rst $(B_HANDOFF_DIR)/scan_chains.json
+B_HANDOFF_TEST := $(B_HANDOFF_DIR)/test.rst
 B_HANDOFF_PADS := $(B_HANDOFF_DIR)/pads.csv $(B_HANDOFF_DIR)/outline.csv $(B_HANDOFF_DIR)/pads.rst
 B_HANDOFF_FILES := $(B_HANDOFF_DIR)/pamlico_tx.gds $(B_HANDOFF_DIR)/pamlico_tx.def $(B_HANDOFF_VIEWS) \
-  $(B_HANDOFF_DIR)/pamlico_tx_noscan.v $(B_HANDOFF_MODELS) $(B_HANDOFF_CHAINS) $(B_HANDOFF_PADS) \
-  $(B_HANDOFF_DIR)/README
+  $(B_HANDOFF_DIR)/pamlico_tx_noscan.v $(B_HANDOFF_MODELS) $(B_HANDOFF_CHAINS) $(B_HANDOFF_TEST) \
+  $(B_HANDOFF_PADS) $(B_HANDOFF_DIR)/README
 
 B_PAD_TABLE := python3 scripts/pad_table.py --settings flow/b/settings.tcl
 B_MANIFEST := python3 scripts/handoff_manifest.py --root $(B_HANDOFF_DIR) --source $(B_HANDOFF_DEF) \
   --source $(B_HANDOFF_LAYOUT)
 
-.PHONY: b-handoff b-handoff-manifest test-tie-scan
+.PHONY: b-handoff b-handoff-manifest b-test-docs test-tie-scan
 
 b-handoff: $(B_HANDOFF_FILES)
 	$(B_MANIFEST) --run $(RUN) --out $(B_HANDOFF_DIR)/manifest.rst --command "make b-handoff RUN=$(RUN)" \
@@ -58,6 +59,26 @@ $(B_HANDOFF_CHAINS) &: $(B_HANDOFF_DIR)/pamlico_tx.v scripts/scan_chains.py cons
   constraints/b/ports_scan.sdc
 	python3 scripts/scan_chains.py $< --ports constraints/b/ports_scan.sdc --json $(B_HANDOFF_DIR)/scan_chains.json \
 	  --doc $(B_HANDOFF_DIR)/scan_chains.rst --command "make b-handoff"
+
+# The test description is read from the RTL and the chains, and checked on
+# the netlist's TAP, as the releases' is.
+B_TEST_DOC = python3 scripts/test_doc.py $(1) --rtl rtl --chains $(2) --release 2.0 --doc $(3) \
+  --vectors $(4) --command "$(5)"
+
+$(B_HANDOFF_TEST): $(B_HANDOFF_DIR)/pamlico_tx.v $(B_HANDOFF_DIR)/scan_chains.json scripts/test_doc.py \
+  scripts/scan_chains.py constraints/clocks.tcl $(B_RTL)
+	mkdir -p $(B_HANDOFF_LOG)
+	$(call B_TEST_DOC,$<,$(B_HANDOFF_DIR)/scan_chains.json,$@,$(B_HANDOFF_LOG)/bist_tap.svh,make b-handoff)
+
+# The project's own test and scan chain descriptions, doc/test.rst and
+# doc/scan_chains.rst, from the final netlist
+B_TEST_DOCS_DIR := $(B_BUILD)/test-docs
+
+b-test-docs: $(B_FINAL_DEF)
+	mkdir -p $(B_TEST_DOCS_DIR)
+	python3 scripts/scan_chains.py $(B_BUILD)/final/pamlico_tx.v --ports constraints/b/ports_scan.sdc \
+	  --json $(B_TEST_DOCS_DIR)/scan_chains.json --doc doc/scan_chains.rst --command "make b-test-docs"
+	$(call B_TEST_DOC,$(B_BUILD)/final/pamlico_tx.v,$(B_TEST_DOCS_DIR)/scan_chains.json,doc/test.rst,$(B_TEST_DOCS_DIR)/bist_tap.svh,make b-test-docs)
 
 # The netlist without scan is the final netlist with every scan data and
 # scan enable pin tied low, and nothing else changed.
