@@ -44,6 +44,7 @@ unit-vectors:
 	python3 tests/unit/fft_vectors.py --out build/fft/vectors
 	python3 tests/unit/fec_vectors.py --out build/fec
 	python3 tests/unit/out_vectors.py --out build/out --seed 12
+	python3 tests/unit/radix8_vectors.py --out build/radix8
 
 # Fresh synthesis of the main line with the synthesis script as it stands,
 # the baseline of revision B's area plan
