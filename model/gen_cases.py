@@ -35,10 +35,11 @@ class Case:
         self.mask = [(bit << 3) | self.random.randrange(8) for bit in mask_bits]
 
     def add_frame(self, blocks, map_index=0, robo=0, block_size=2, rate=0, guard=0,
-                  reserved=0, expect=None):
+                  reserved=0, expect=None, payload=None):
         descriptor = pm.make_descriptor(map_index, robo, block_size, rate, guard, reserved)
         words = blocks * pm.BLOCK_OCTETS[block_size] // 2
-        payload = [self.random.getrandbits(16) for _ in range(words)]
+        if payload is None:
+            payload = [self.random.getrandbits(16) for _ in range(words)]
         self.frames.append((descriptor, blocks, payload, expect))
 
     def add_probe(self, map_index=0, block_size=2, rate=0, guard=0):
@@ -245,7 +246,19 @@ def long_gi():
     return case
 
 
-CASES = (workload, blocks, qam917_r1621, refused, robo, mapswitch, long_gi)
+def radix8():
+    # Zero payload on full-band 8-QAM with reference phases (7 i^2) mod 8 puts
+    # u(0) = u(4) = 32,767 and u(2) = u(6) = -32,768 into the real part of the
+    # last pass's first butterfly, where e1 = a(0) - a(2) + 2 reaches +131,072
+    # (x(768) and x(2304)).
+    case = Case("radix8", 108)
+    case.maps[2] = uniform_map(3)
+    case.mask = [0x8 | (7 * i * i) % 8 for i in range(pm.CARRIERS)]
+    case.add_frame(1, map_index=2, block_size=0, rate=1, guard=2, payload=[0] * 8, expect="accepted")
+    return case
+
+
+CASES = (workload, blocks, qam917_r1621, refused, robo, mapswitch, long_gi, radix8)
 
 
 def main(argv=None):
