@@ -2147,6 +2147,228 @@ module pamlico_tb;
     expect_refusal("map 0 word after the frame", REG_TONE_MAP + 16'd2, 16'h7777, 1'b0);
   endtask
 
+  // The maps run goes on with the radix8 and map_rewrite runs, each after an
+  // rst_n, because the sign-off takes twelve runs at most. Each part sets its
+  // own watchdog time.
+  task automatic start_die;
+    if (!judging) begin
+      power_up(300.0);
+      return;
+    end
+    dac_mode = DAC_FREE;
+    pulse_rst_n_at(0.5);
+    repeat (8)
+      @(posedge clk_core);
+  endtask
+
+  // One symbol of full-band 8-QAM on map 2 at GI 3,534, whose last radix-8
+  // pass meets the widest even sum (case radix8), compared sample by sample
+  task automatic run_radix8;
+    logic [4:0] used;
+
+    load_case("radix8");
+    deadline = $realtime + 2.0 * case_time();
+    start_die();
+    dac_arm(0, dac_count);
+    used = maps_in_use();
+    for (int map = 0; map < 5; map++)
+      if (used[map])
+        write_tone_words(80 * map, 80 * map + 72);
+    write_tone_words(MASK_BASE, MASK_BASE + 72);
+    apply_setup(used);
+
+    stream_clear();
+    for (int frame = 0; frame < frame_count; frame++)
+      stream_frame(frame);
+    mac_go();
+    wait_mac_idle(deadline - $realtime);
+    wait_dac_done(deadline - $realtime);
+    note($sformatf("%0d words sent, %0d samples compared", stream_count, dac_index));
+    check_counters(expect_accepted, expect_refused, expect_symbols);
+    check_status_after_case(expect_refused != 0);
+  endtask
+
+  // Tone-map rewrites between frames. A write that lands in map m's words
+  // clears MAP_VALID bit m, and one in the mask's words clears every bit, so
+  // that no frame is judged by the count of the words before.
+  task automatic fill_tone_words(input int first, input logic [3:0] nibble);
+    for (int i = 0; i < 4 * MAP_WORDS; i++)
+      spi_buffer[i] = {4{nibble}};
+    spi_write_burst(REG_TONE_MAP + 16'(4 * first), 4 * MAP_WORDS);
+  endtask
+
+  task automatic expect_number(input string what, input logic [15:0] address, input int expected);
+    logic [15:0] value;
+    spi_read(address, value);
+    if (value !== 16'(expected))
+      fail($sformatf("%s reads %0d, expected %0d", what, value, expected));
+  endtask
+
+  task automatic expect_bits(input string what, input int map0, input int map1, input int robo);
+    expect_number({what, ": MAP_BITS0"}, REG_MAP_BITS, map0);
+    expect_number({what, ": MAP_BITS1"}, REG_MAP_BITS + 16'd1, map1);
+    expect_number({what, ": ROBO_BITS"}, REG_ROBO_BITS, robo);
+  endtask
+
+  // steps 3 and 4 of the start-up, on the words that the memory holds
+  task automatic enable_maps(input string what, input int map0, input int map1, input int robo);
+    map_valid_write(16'h0020);
+    map_valid_write(16'h0023);
+    expect_bits(what, map0, map1, robo);
+    control_write(16'h0000);
+    wait_not_busy();
+  endtask
+
+  task automatic queue_frame(input logic [15:0] descriptor, input int words);
+    stream_clear();
+    stream_word(descriptor, 1'b0);
+    stream_word(16'h0001, 1'b0);
+    for (int i = 0; i < words; i++)
+      stream_word(16'(16'h2469 * (i + 3)), i == words - 1);
+  endtask
+
+  // The payload is held back after the block count, so that a refusal at the
+  // first word shows in STATUS before the payload is offered. 'refused' tells
+  // whether FRAME_COUNT stayed as it was.
+  task automatic expect_frame_refused(input string what, input logic [15:0] descriptor, input int words,
+                                      output bit refused);
+    logic [15:0] frames;
+    logic [15:0] count;
+    logic [15:0] value;
+
+    spi_read(REG_FRAME_COUNT, frames);
+    spi_read(REG_REFUSED_COUNT, count);
+    queue_frame(descriptor, words);
+    stream_pause = 2;
+    mac_go();
+    for (int i = 0; i < 50 && stream_next < 2; i++)
+      #(1000.0);
+    spi_read(REG_STATUS, value);
+    if (stream_next < 2)
+      fail($sformatf("%s: the descriptor and block count were not taken", what));
+    else if (value[FRAME_REFUSED] !== 1'b1)
+      fail($sformatf("%s: STATUS reads %04h after the block count, frame_refused expected", what, value));
+    stream_pause = -1;
+    wait_mac_idle(50000.0);
+    expect_number({what, ": REFUSED_COUNT"}, REG_REFUSED_COUNT, count + 16'd1);
+    spi_read(REG_FRAME_COUNT, value);
+    refused = value === frames;
+    if (!refused)
+      fail($sformatf("%s: FRAME_COUNT reads %0d, expected %0d", what, value, frames));
+    spi_write(REG_STATUS, 16'h0001);
+  endtask
+
+  // The frame must go out as one burst of its symbols, and no other burst may
+  // have started since 'bursts' was taken.
+  task automatic expect_frame_sent(input string what, input logic [15:0] descriptor, input int words,
+                                   input int symbols, input int bursts);
+    logic [15:0] frames;
+    logic [15:0] sent;
+    int          length;
+    int          earlier;
+
+    spi_read(REG_FRAME_COUNT, frames);
+    spi_read(REG_SYMBOL_COUNT, sent);
+    earlier = dac_bursts;
+    if (earlier != bursts)
+      fail($sformatf("%s: %0d bursts went out before the frame", what, earlier - bursts));
+    queue_frame(descriptor, words);
+    mac_go();
+    wait_mac_idle(50000.0);
+    wait_burst_start(earlier, 400000.0);
+    wait_dac_quiet(2000, 400000.0);
+    length = symbols * (3072 + guard_samples(descriptor[9:8])) + ROLL_OFF;
+    if (dac_bursts != earlier + 1)
+      fail($sformatf("%s: %0d bursts, expected one", what, dac_bursts - earlier));
+    else if (dac_burst_length != length)
+      fail($sformatf("%s: burst of %0d samples, expected %0d", what, dac_burst_length, length));
+    expect_number({what, ": FRAME_COUNT"}, REG_FRAME_COUNT, frames + 16'd1);
+    expect_number({what, ": SYMBOL_COUNT"}, REG_SYMBOL_COUNT, sent + 16'(symbols));
+    expect_value({what, ": STATUS"}, REG_STATUS, 16'h0000, STATUS_EVENTS);
+  endtask
+
+  // A frame that is taken where it should have been refused leaves the
+  // mapper on a count of old words, so the rest of its part is skipped.
+  task automatic rewrite_map0;
+    int bursts;
+    bit refused;
+
+    note("map rewrite (a): map 0 to 1024-QAM");
+    bursts = dac_bursts;
+    fill_tone_words(0, 4'h7);
+    expect_value("(a) map 0 written: MAP_VALID", REG_MAP_VALID, 16'h0022);
+    expect_frame_refused("(a) frame on map 0", 16'h0080, 8, refused);
+    if (!refused)
+      return;
+    map_valid_write(16'h0023);
+    expect_bits("(a) counted again", 11550, 2310, 2310);
+    expect_frame_refused("(a) frame on map 0 at 11,550 bits, not sustained", 16'h0080, 8, refused);
+    expect_frame_sent("(a) 520-octet frame on map 0", 16'h0040, 260, 1, bursts);
+  endtask
+
+  task automatic rewrite_map1;
+    int bursts;
+    bit refused;
+
+    note("map rewrite (b): map 1 off");
+    bursts = dac_bursts;
+    fill_tone_words(80, 4'h0);
+    expect_value("(b) map 1 written: MAP_VALID", REG_MAP_VALID, 16'h0021);
+    expect_frame_refused("(b) frame on map 1", 16'h0041, 260, refused);
+    if (!refused)
+      return;
+    map_valid_write(16'h0023);
+    expect_bits("(b) counted again", 11550, 0, 2310);
+    expect_frame_refused("(b) frame on map 1, which carries no bits", 16'h0041, 260, refused);
+    expect_frame_sent("(b) 520-octet frame on map 0", 16'h0040, 260, 1, bursts);
+  endtask
+
+  task automatic rewrite_mask;
+    int bursts;
+    bit refused;
+
+    note("map rewrite (c): every carrier masked");
+    bursts = dac_bursts;
+    fill_tone_words(MASK_BASE, 4'h0);
+    expect_value("(c) mask written: MAP_VALID", REG_MAP_VALID, 16'h0000);
+    expect_frame_refused("(c) ROBO frame", 16'h0048, 260, refused);
+    if (!refused)
+      return;
+    map_valid_write(16'h0023);
+    expect_bits("(c) counted again", 0, 0, 0);
+    expect_frame_refused("(c) ROBO frame with no carrier", 16'h0048, 260, refused);
+    fill_tone_words(MASK_BASE, 4'h8);
+    expect_value("(c) mask restored: MAP_VALID", REG_MAP_VALID, 16'h0000);
+    map_valid_write(16'h0023);
+    expect_bits("(c) mask restored and counted", 11550, 0, 2310);
+    expect_frame_sent("(c) ROBO frame of two copies", 16'h0008, 8, 1, bursts);
+  endtask
+
+  // Every carrier unmasked at phase 0, map 0 BPSK and map 1 QPSK, then (a)
+  // map 0 rewritten to 1024-QAM, (b) map 1 to off and (c) every carrier
+  // masked, each with no frame open. (b) and (c) start after an rst_n from
+  // the words that the part before left, so that a fault in one part does
+  // not carry into the next.
+  task automatic run_map_rewrite;
+    deadline = $realtime + 8.0e6;
+    start_die();
+
+    note("map rewrite: start-up with maps 0 and 1");
+    fill_tone_words(MASK_BASE, 4'h8);
+    fill_tone_words(0, 4'h1);
+    fill_tone_words(80, 4'h2);
+    enable_maps("start-up", 1155, 2310, 2310);
+    expect_frame_sent("BPSK frame on map 0", 16'h0000, 8, 1, dac_bursts);
+
+    rewrite_map0();
+    start_die();
+    enable_maps("(b) start-up", 11550, 2310, 2310);
+    rewrite_map1();
+    start_die();
+    enable_maps("(c) start-up", 11550, 0, 2310);
+    rewrite_mask();
+  endtask
+
   // Each test runs in a process of its own.
   localparam int TEST_NONE    = 0;
   localparam int TEST_CASE    = 1;
@@ -2154,6 +2376,8 @@ module pamlico_tb;
   localparam int TEST_POWERUP = 3;
   localparam int TEST_START   = 4;
   localparam int TEST_MAPS    = 5;
+  localparam int TEST_REWRITE = 6;
+  localparam int TEST_RADIX8  = 7;
 
   int test_started = TEST_NONE;
   bit test_finished = 1'b0;
@@ -2195,6 +2419,24 @@ module pamlico_tb;
     wait (test_started != TEST_NONE);
     if (test_started == TEST_MAPS) begin
       run_maps();
+      run_radix8();
+      run_map_rewrite();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started != TEST_NONE);
+    if (test_started == TEST_REWRITE) begin
+      run_map_rewrite();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started != TEST_NONE);
+    if (test_started == TEST_RADIX8) begin
+      run_radix8();
       test_finished = 1'b1;
     end
   end
@@ -2251,6 +2493,10 @@ module pamlico_tb;
         test_started = TEST_START;
       "maps":
         test_started = TEST_MAPS;
+      "map_rewrite":
+        test_started = TEST_REWRITE;
+      "radix8":
+        test_started = TEST_RADIX8;
       default:
         fail({"unknown test '", test_name, "'"});
     endcase
