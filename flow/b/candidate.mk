@@ -3,7 +3,7 @@ CANDIDATE_CONFIG := signoff/pamlico_tx_b_candidate.toml
 CANDIDATE_STAGE ?= final
 
 .PHONY: bench-candidate signoff-function-candidate gatesim-candidate bench-list-candidate \
-  bench-additions-candidate test-bench-additions
+  bench-additions-candidate test-bench-additions candidate-sim
 
 bench-candidate:
 	$(SIGNOFF) run $(CANDIDATE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench-candidate
@@ -27,3 +27,16 @@ bench-additions-candidate:
 
 test-bench-additions:
 	python3 tests/test_bench_additions.py
+
+# Runs of the candidate in the simulator on rtl/, seed 1, a log each
+CANDIDATE_SIM_DIR := build/b/candidate-sim
+CANDIDATE_IDENTITY := $(CANDIDATE_SIM_DIR)/identity.sv
+CANDIDATE_TESTS ?= radix8 map_rewrite maps
+
+$(CANDIDATE_IDENTITY): tb/candidate/design.json scripts/bench_defines.py
+	mkdir -p $(dir $@)
+	python3 scripts/bench_defines.py --design tb/candidate/design.json --output $@
+
+candidate-sim: $(CANDIDATE_IDENTITY)
+
+include tools/candidate.mk
