@@ -11,8 +11,9 @@ candidate-sim:
 	    echo "$$test: BENCH PASS"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "$$test: FAIL, $$(grep -c "^ERROR at" $(CANDIDATE_SIM_DIR)/$$test.log) errors, first: \
-	      $$(grep -v "warning:" $(CANDIDATE_SIM_DIR)/$$test.log | grep -m 1 "ERROR\|rror")"; \
+	    errors=$$(grep -c "^ERROR at" $(CANDIDATE_SIM_DIR)/$$test.log); \
+	    first=$$(grep -v "warning:" $(CANDIDATE_SIM_DIR)/$$test.log | grep -m 1 "ERROR\|rror"); \
+	    echo "$$test: FAIL, $$errors errors, first: $$first"; \
 	  fi; \
 	done; \
 	echo "candidate runs: $$failed of $(words $(CANDIDATE_TESTS)) failed"; \
