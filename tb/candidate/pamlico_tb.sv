@@ -2344,11 +2344,27 @@ module pamlico_tb;
     expect_frame_sent("(c) ROBO frame of two copies", 16'h0008, 8, 1, bursts);
   endtask
 
+  // Single writes at the ends of the ranges: the last word of map 0, the last
+  // of map 4 (no bit in use) and the last of the mask's, none of which holds
+  // a carrier
+  task automatic rewrite_range_ends;
+    note("map rewrite (d): the ends of the word ranges");
+    map_valid_write(16'h0020);
+    map_valid_write(16'h0023);
+    spi_write(REG_TONE_MAP + 16'(4 * 79), 16'h0000);
+    expect_value("(d) word 79 written: MAP_VALID", REG_MAP_VALID, 16'h0022);
+    map_valid_write(16'h0023);
+    spi_write(REG_TONE_MAP + 16'(4 * 399), 16'h0000);
+    expect_value("(d) word 399 written: MAP_VALID", REG_MAP_VALID, 16'h0023);
+    spi_write(REG_TONE_MAP + 16'(4 * 511 + 3), 16'h0000);
+    expect_value("(d) word 511 written: MAP_VALID", REG_MAP_VALID, 16'h0000);
+  endtask
+
   // Every carrier unmasked at phase 0, map 0 BPSK and map 1 QPSK, then (a)
-  // map 0 rewritten to 1024-QAM, (b) map 1 to off and (c) every carrier
-  // masked, each with no frame open. (b) and (c) start after an rst_n from
-  // the words that the part before left, so that a fault in one part does
-  // not carry into the next.
+  // map 0 rewritten to 1024-QAM, (b) map 1 to off, (c) every carrier masked
+  // and (d) the ends of the ranges, each with no frame open. (b), (c) and (d)
+  // start after an rst_n from the words that the part before left, so that a
+  // fault in one part does not carry into the next.
   task automatic run_map_rewrite;
     deadline = $realtime + 8.0e6;
     start_die();
@@ -2367,6 +2383,8 @@ module pamlico_tb;
     start_die();
     enable_maps("(c) start-up", 11550, 0, 2310);
     rewrite_mask();
+    start_die();
+    rewrite_range_ends();
   endtask
 
   // Each test runs in a process of its own.
