@@ -172,5 +172,9 @@ B_PLACE_POWER := $(B_BUILD)/place_power/power.rpt
 .PHONY: b-place-power
 b-place-power: $(B_PLACE_POWER)
 
+# hold on the crossings that scan capture times, beside the sign-off's
+.PHONY: b-crossing-hold
+b-crossing-hold: $(B_BUILD)/final/crossing_hold.rpt
+
 include tools/b_layout.mk
 include tools/b_equiv.mk
