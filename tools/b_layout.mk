@@ -62,3 +62,9 @@ $(B_PLACE_POWER): $(B_PLACE_DEF) flow/b/place_power.tcl $(B_TRIAL_POWER)/report.
 	  $(B_LAYPNR) -exit flow/b/place_power.tcl > $(B_BUILD)/place_power/place_power.log 2>&1 \
 	  || { tail -n 30 $(B_BUILD)/place_power/place_power.log; exit 1; }
 	cat $@
+
+# hold on the out_reader and out_copy crossings in scan capture
+$(B_BUILD)/final/crossing_hold.rpt: $(B_FINAL_DEF) flow/b/crossing_hold.tcl constraints/b/crossings.sdc
+	$(B_LAYPNR) -exit flow/b/crossing_hold.tcl > $(B_BUILD)/final/crossing_hold.log 2>&1 \
+	  || { tail -n 30 $(B_BUILD)/final/crossing_hold.log; exit 1; }
+	cat $@
