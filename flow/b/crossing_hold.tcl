@@ -40,7 +40,7 @@ foreach scene {scan_capture_slow scan_capture_fast} {
     }
     set slacks {}
     foreach line [split $text \n] {
-      if {[regexp {^\s*\S+\s+\S+\s+\S+\s+(-?[0-9.]+)\s*\((MET|VIOLATED)\)} $line -> slack]} {
+      if {[regexp {^\s*\S+.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
         lappend slacks $slack
       }
     }
