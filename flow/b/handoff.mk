@@ -26,7 +26,7 @@ B_PAD_TABLE := python3 scripts/pad_table.py --settings flow/b/settings.tcl
 B_MANIFEST := python3 scripts/handoff_manifest.py --root $(B_HANDOFF_DIR) --source $(B_HANDOFF_DEF) \
   --source $(B_HANDOFF_LAYOUT)
 
-.PHONY: b-handoff b-handoff-manifest b-test-docs test-tie-scan
+.PHONY: b-handoff b-handoff-manifest b-layout-docs test-tie-scan
 
 b-handoff: $(B_HANDOFF_FILES)
 	$(B_MANIFEST) --run $(RUN) --out $(B_HANDOFF_DIR)/manifest.rst --command "make b-handoff RUN=$(RUN)" \
@@ -70,15 +70,18 @@ $(B_HANDOFF_TEST): $(B_HANDOFF_DIR)/pamlico_tx.v $(B_HANDOFF_DIR)/scan_chains.js
 	mkdir -p $(B_HANDOFF_LOG)
 	$(call B_TEST_DOC,$<,$(B_HANDOFF_DIR)/scan_chains.json,$@,$(B_HANDOFF_LOG)/bist_tap.svh,make b-handoff)
 
-# The project's own test and scan chain descriptions, doc/test.rst and
-# doc/scan_chains.rst, from the final netlist
-B_TEST_DOCS_DIR := $(B_BUILD)/test-docs
+# The project's own test, scan chain and pad documents (doc/test.rst,
+# doc/scan_chains.rst, doc/pads.rst and doc/pads.csv), from the final layout
+B_LAYOUT_DOCS_DIR := $(B_BUILD)/layout-docs
 
-b-test-docs: $(B_FINAL_DEF)
-	mkdir -p $(B_TEST_DOCS_DIR)
+b-layout-docs: $(B_FINAL_DEF) $(B_FINAL_GDS)
+	$(if $(filter-out local,$(RUN)),,$(error name the layout run: make b-layout-docs RUN=...))
+	mkdir -p $(B_LAYOUT_DOCS_DIR)
 	python3 scripts/scan_chains.py $(B_BUILD)/final/pamlico_tx.v --ports constraints/b/ports_scan.sdc \
-	  --json $(B_TEST_DOCS_DIR)/scan_chains.json --doc doc/scan_chains.rst --command "make b-test-docs"
-	$(call B_TEST_DOC,$(B_BUILD)/final/pamlico_tx.v,$(B_TEST_DOCS_DIR)/scan_chains.json,doc/test.rst,$(B_TEST_DOCS_DIR)/bist_tap.svh,make b-test-docs)
+	  --json $(B_LAYOUT_DOCS_DIR)/scan_chains.json --doc doc/scan_chains.rst --command "make b-layout-docs RUN=$(RUN)"
+	$(call B_TEST_DOC,$(B_BUILD)/final/pamlico_tx.v,$(B_LAYOUT_DOCS_DIR)/scan_chains.json,doc/test.rst,$(B_LAYOUT_DOCS_DIR)/bist_tap.svh,make b-layout-docs RUN=$(RUN))
+	$(B_PAD_TABLE) $(B_FINAL_DEF) --gds $(B_FINAL_GDS) --csv doc/pads.csv --rst doc/pads.rst \
+	  --source "$(B_FINAL_DEF) (run $(RUN))" --command "make b-layout-docs RUN=$(RUN)"
 
 # The netlist without scan is the final netlist with every scan data and
 # scan enable pin tied low, and nothing else changed.
