@@ -45,3 +45,5 @@ b-closure-1,GDS,0.118,0.00,0.109,,89,1036931,"revision B closure stages at 0bae2
 b-closure-2,GDS,-0.171,-0.17,0.108,,,,"halos of 2.40 um on the three sides that broke NW.b1 (not committed): the placement was redrawn and the memory test's port-B read into n_word[17] missed by 0.171 ns after the ECO stage; three ECO trials with more repair effort left it at -0.24 ns estimated; not signed"
 b-closure-3,GDS,0.101,0.00,0.109,,1,1040749,"444a86f: frozen halos, rows trimmed after global placement (118), TDO clock ahead of the TCK tree, revision B's scan pin constraints; two builds equal stage by stage; whole sign-off --record: SIGNOFF FAIL, 28 passed, drc one NW.b1 marker at u_ob_ram0's south-west corner; power 55.14 mW, IR 0.27%"
 b-closure-4,GDS,0.116,0.00,0.109,,0,1046123,"171c4c5, the closed layout: rows also trimmed at macro corners (120); whole sign-off --record (run b-signoff, 5,411 s): SIGNOFF PASS, 29 passed; power 55.39 mW, IR 0.33%, DRC/LVS clean, 12 antenna diodes; own checks 10 of 10 pass (skew clk_core 0.576 ns, clk_tck 0.036 ns; BIST drop 0.582%); utilization 59.7% by class"
+b-mends-1,GDS,0.104,0.00,0.109,,,1044762,"first build with the RTL mends of ad05302 and the scan-capture crossing hold (95b7e02), from synthesis: whole sign-off --record stopped after crossings failed on dac_data[2] (chain 2 now ends on clk_core flops, timed against clk_sample); the passed checks up to then (lock to parasitics) seen"
+b-mends,GDS,0.104,0.00,0.109,,0,1044762,"bf7776d, dac_data[2] on clk_core in scan: placement, CTS and final DEFs byte-equal to b-mends-1; whole sign-off --record (run b-mends-signoff, 6,903 s): SIGNOFF PASS, 29 passed; power 55.54 mW, IR 0.30%, DRC/LVS clean, 11 antenna diodes; scan-capture crossing hold +0.240 ns (closure-4 -0.500 ns); own checks 10 of 10 (skew clk_core 0.443 ns, BIST drop 0.530%); utilization 59.7% by class"
