@@ -39,16 +39,19 @@ test, the two faults of the released dies mended (release history, Faults of
 releases 1.0 to 1.2) and revision B's IDCODE and VERSION. Revision B is the
 same die made smaller, to be released as 2.0, and the released layouts above
 are rebuilt from their own frozen sources (release history, Rebuilding a
-release).
+release). Its layout is that of run b-mends, and the figures on this page
+that come from a layout are that layout's unless they name a release.
 
 Die and pads
 ------------
 
-The die is 2,990.40 by 2,668.68 um (7.98 mm2), with the origin of the GDS,
+The die is 3,048.96 by 2,400.30 um (7.32 mm2), with the origin of the GDS,
 the LEF and the pad table at its south-west corner. The outline was fixed at RTL freeze from 54%
-utilization outside the macros. The core inside the pad ring is 2,250.24 by
-1,927.80 um, and its north-east corner is kept empty for the DAC of
-the next revision.
+utilization outside the macros. The core inside the pad ring is 2,308.80 by
+1,659.42 um, and its north-east corner is kept empty for the DAC of
+the next revision. Releases 1.0 to 1.2 have a die of 2,990.40 by 2,668.68 um
+(7.98 mm2) with the same pads in the same order, and their hand-off carries
+their own pad table.
 
 The kit's seal ring lies inside the die outline. Its metal ring runs from
 32.20 to 36.40 um inside the die edge, its passivation opening from 25.00 to
@@ -57,9 +60,9 @@ The kit's seal ring lies inside the die outline. Its metal ring runs from
 The pad ring holds 67 pads: 30 inputs, 19 outputs, 12 core supply pads and
 6 I/O supply pads. Each has a 70 by 70 um bond pad on TopMetal2 between its
 I/O cell and the die edge. The bond pad centres stand 105.00 um from the
-south and west edges, 105.40 um from the east edge and 105.68 um from the
-north edge. The pitch is 94 um on the south side, 101 to 102 um on the north,
-108 to 109 um on the east and 144 to 145 um on the west. Every signal pad is
+south and west edges, 105.96 um from the east edge and 105.30 um from the
+north edge. The pitch is 96 to 97 um on the south side, 104 to 105 um on the
+north, 94 um on the east and 125 to 126 um on the west. Every signal pad is
 the kit's sg13g2_IOPadIn or sg13g2_IOPadOut16mA.
 
 The document "Pad table" lists every pad with its name, function, side, order
@@ -102,12 +105,13 @@ pad cell takes VDD and VSS as well. The east side carries no core supply pad,
 because the core's north-east corner is kept free. Every supply pad must be
 bonded, because the grid was analysed fed at all six VDD and all six VSS pads.
 
-At the full 1024-QAM workload the core draws 81.7 mW, with a static drop of
-0.44% on VDD and 0.37% on VSS fed at the pads (sign-off, release-1.0). The
-memory test on every macro draws 99.0 mW in the core (simulated on the final
-netlist, with 2.6 mW more in the pads), with a drop of 1.03% on VDD and
-0.83% on VSS (project checks, release-1.0). The pads' own current and the
-IOVDD and IOVSS nets were not analysed.
+At the full 1024-QAM workload the die draws 55.5 mW, 23.9 mW of it in the
+pad cells, with a static drop of 0.26% on VDD and 0.30% on VSS fed at the
+pads (sign-off, b-mends). The memory test on every macro draws 57.0 mW in
+the core (simulated on the final netlist, with 2.6 mW more in the pads),
+with a drop of 0.53% on VDD and 0.50% on VSS (project checks, b-mends). Releases 1.0 to 1.2 draw 81.7 mW
+at the workload and 99.0 mW in the memory test (release history). The pads'
+own current and the IOVDD and IOVSS nets were not analysed.
 
 Clocks
 ------
@@ -197,7 +201,7 @@ the clock edge on, and outputs change only after it.
      - at most 8 ns from their flop to the pin
    * - every other pin in scan
      - scan_shift, scan_capture
-     - clk_core, or clk_sample for dac_data[4:1], dac_data[11:8] and dac_txen
+     - clk_core, or clk_sample for dac_data[4:3], dac_data[1:0], dac_data[11:8] and dac_txen
      - inputs at most 20 ns after the edge, outputs valid 20 ns before the next
 
 The MAC budgets leave the MAC die 13 ns for its clock-to-output plus the board
@@ -356,8 +360,12 @@ scan outputs: scan_in[7:0] enter on mac_data[7:0] and scan_out[7:0] leave on
 dac_data[7:0]. scan_en selects shift. The tester drives clk_core, clk_sample
 and jtag_tck with the same 50 ns waveform during shift, and holds rst_n high,
 because test_mode hands the reset pin straight to the flops. The eight
-chains hold 943 or 944 flops each, 7,551 in all (release-1.0), and their order,
-clocks and lockup latches come in the scan chain files of the hand-off. The
+chains hold 902 or 903 flops each, 7,217 in all (b-mends), and their order,
+clocks and lockup latches come in the scan chain files of the hand-off and in
+the Pamlico-TX scan chain description. Chains 0, 1, 3 and 4 end on clk_sample
+flops, so their scan outputs are timed against clk_sample, and chain 2 ends
+on clk_core. The waveforms, the pins and the tester time are in the
+Pamlico-TX test description. The
 TAP is not on the chains and stays usable in scan mode.
 
 Later ECOs
@@ -414,9 +422,10 @@ Known limits
 Hand-off views
 --------------
 
-``make handoff``, with the layout run's name in RUN, builds these files under
-``build/handoff/`` from the final layout, with a README and a manifest of
-their sizes and digests. ``make handoff-manifest`` writes the same manifest
+``make b-handoff``, with the layout run's name in RUN, builds these files under
+``build/b/handoff/`` from revision B's final layout, with a README and a
+manifest of their sizes and digests (``make handoff`` does the same for
+release 1.0 under ``build/handoff/``). ``make b-handoff-manifest`` writes the same manifest
 into the run records. The corners are slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C. The pads are taken at 3.0, 3.3 and 3.6 V in these corners,
 and the memories' fast view is at -55 C. The modes are func, bist, scan_shift
@@ -440,6 +449,9 @@ and scan_capture.
    * - ``pamlico_tx.v``
      - netlist of the final layout, without bond pads, pad fillers and corner cells
      - gate-level simulation with the kit's cell models, test pattern generation with the scan chain files
+   * - ``pamlico_tx_noscan.v``
+     - the same netlist with every scan data and scan enable pin tied low
+     - functional simulation and equivalence work that should not see the chains
    * - ``pamlico_tx_<corner>.spef``
      - parasitics of the routed signal nets
      - timing or simulation of the netlist at that corner
@@ -448,6 +460,9 @@ and scan_capture.
      - timing the netlist with the kit's Liberty of any corner and the SPEF
    * - ``scan_chains.rst``, ``scan_chains.json``
      - the eight scan chains traced from the netlist: pins, flops in order, clocks and lockup latches
+     - the test program
+   * - ``test.rst``
+     - the test description: the TAP, the memory test through the TAP, the scan pins, the tester's waveforms and times
      - the test program
    * - ``pads.csv``, ``outline.csv``, ``pads.rst``
      - the pad table and the die and seal ring outlines

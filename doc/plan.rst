@@ -856,12 +856,17 @@ power. Revision B's power goal therefore comes from the trial.
 RTL freeze
 ~~~~~~~~~~
 
-Revision B's RTL is frozen as it stands at commit 51c9593; ``rtl/`` has not
-changed since. ``freeze/rtl-b.sha256`` lists every file of ``rtl/`` with its
-SHA-256, and ``make rtl-freeze-b`` checks the tree against it in CI (``make
+Revision B's RTL was frozen as it stood at commit 51c9593.
+``freeze/rtl-b.sha256`` lists every file of ``rtl/`` with its SHA-256, and
+``make rtl-freeze-b`` checks the tree against it in CI (``make
 test-rtl-freeze-b`` shows it failing on a changed constant, a missing file
-and an added file). A later change of the RTL is an ECO on the frozen design.
-At the freeze:
+and an added file). After closure the list was renewed once, with its reason
+in its header, for two functional faults mended at commit ad05302: the last
+radix-8 pass's even sums take one more bit, and a tone-map write that lands
+in a map's or the mask's words clears their MAP_VALID bits (specification,
+Transform and Tone maps). The transform is synthesized apart and held, and
+its netlist changed, so the layout was built anew from synthesis (Closure,
+below). At the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -930,13 +935,15 @@ times, about 10 minutes in all at 4 threads):
 #. The GDS: the cells' layouts merged, the kit's seal ring, our density
    fill in tiles and the kit's fill of the two top metals (``make b-gds``).
 
-The closed layout is that of commit 171c4c5. Its whole sign-off with
-``--record`` (run b-signoff) is SIGNOFF PASS: every mode meets setup and hold
-at the three corners (worst setup +0.116 ns, bist at the slow corner; worst
-hold +0.109 ns at the fast corner), the workload takes 55.39 mW against the
-goal of 57.8 mW, the static drop is 0.33%, and DRC, LVS and antennas are
-clean. Revision B's own checks pass on the same database (run record
-b-closure).
+The layout was first closed at commit 171c4c5 (run record b-closure) and
+built again from synthesis with the two RTL mends and the scan-capture hold
+on the crossings (run record b-mends). The layout now is that of commit
+bf7776d. Its whole sign-off with ``--record`` (run
+b-mends-signoff) is SIGNOFF PASS: every mode meets setup and hold at the three
+corners (worst setup +0.104 ns, bist at the slow corner; worst hold +0.109 ns
+at the fast corner, scan capture included), the workload takes 55.54 mW
+against the goal of 57.8 mW, the static drop is 0.30%, and DRC, LVS and
+antennas are clean. Revision B's own checks pass on the same database.
 
 Spare cells are the released groups (two inverters, two buffers, two NAND2,
 two NOR2, an AOI21, an OAI21, a MUX2 and two flops, with four low ties),
@@ -980,13 +987,24 @@ record b-closure):
      - 7 nets after the trees, 3 after routing
      - Long routed nets on small drivers
      - Repair with 15% margin in the ECO stage
+   * - Hold on the crossings in scan capture (mended layout)
+     - the crossings' hold cut in every mode, -0.500 ns on closure-4 when
+       timed (run record b-mends)
+     - The tester pulses clk_core and clk_sample together in capture, so
+       out_reader's and out_copy's crossings are synchronous there
+     - Hold timed and repaired on them in scan capture: +0.240 ns at worst
+   * - Crossing at a scan pin (mended layout)
+     - sign-off crossings, one item
+     - Chain 2 of the mended placement ends on clk_core flops, and dac_data[2]
+       was timed against clk_sample
+     - dac_data[2] against clk_core, the other four pins as before
 
 Utilization is held to 54% at placement, where it sets the die, and reported
 by cell class on the final database (``make b-utilization``), against the
 free area of 1,751,021 um2 (core less the notch and the macros with their
 halos):
 
-.. list-table:: Cell area by class (run b-closure, closure-4)
+.. list-table:: Cell area by class (run b-mends)
    :header-rows: 1
 
    * - Class
@@ -995,14 +1013,14 @@ halos):
      - Final (um2)
      - Final
    * - Logic
-     - 434,133
+     - 434,088
      - 24.79%
-     - 432,235
-     - 24.68%
+     - 432,694
+     - 24.71%
    * - Flops
-     - 463,628
+     - 463,657
      - 26.48%
-     - 463,628
+     - 463,657
      - 26.48%
    * - Clock gates
      - 4,627
@@ -1010,34 +1028,34 @@ halos):
      - 4,627
      - 0.26%
    * - Scan
-     - 305
+     - 276
      - 0.02%
-     - 6,408
+     - 6,423
      - 0.37%
    * - Ties
-     - 11,460
+     - 11,452
      - 0.65%
-     - 11,460
+     - 11,452
      - 0.65%
    * - Repair buffers
-     - 59,754
-     - 3.41%
-     - 54,468
-     - 3.11%
+     - 57,785
+     - 3.30%
+     - 50,027
+     - 2.86%
    * - Hold buffers
      - 0
      - 0.00%
-     - 35,874
-     - 2.05%
+     - 38,240
+     - 2.18%
    * - Clock buffers
      - 0
      - 0.00%
-     - 27,457
-     - 1.57%
+     - 27,682
+     - 1.58%
    * - Antenna cells
      - 0
      - 0.00%
-     - 65
+     - 60
      - 0.00%
    * - Spares
      - 0
@@ -1045,16 +1063,16 @@ halos):
      - 9,899
      - 0.57%
    * - Total, fillers apart
-     - 973,906
-     - 55.62%
-     - 1,046,123
-     - 59.74%
+     - 971,885
+     - 55.50%
+     - 1,044,762
+     - 59.67%
    * - Filler cells (not counted)
      - 0
      - 0.00%
-     - 681,672
-     - 38.93%
+     - 683,033
+     - 39.01%
 
-The final layout holds 59.7% against 55.6% placed. Almost all of the 4.1
+The final layout holds 59.7% against 55.5% placed. Almost all of the 4.2
 points are hold, clock and repair buffers and the spare groups (release 1.0
 went from 55.7% to 58.0%).
