@@ -298,7 +298,8 @@ Memory test
 BIST is started over JTAG (instruction 0b0100, a one shifted in and updated)
 with test_mode low, and is polled through instruction 0b0101 or the
 BIST_STATUS register. It takes about 10,300 core cycles (10,271 in the RTL
-testbench, 10,271 to 10,272 on the final netlist of release-1.0). The test resets
+testbench, 10,271 to 10,272 on the final netlists of release-1.0 and
+b-mends). The test resets
 the datapath and the output first, and afterwards the tone maps are invalid
 and the datapath stays in reset. Software must write the maps again and clear
 CONTROL before traffic.
@@ -415,7 +416,7 @@ Known limits
   faster.
 - The kit's I/O cells, bond pads, corner and filler cells and SRAM macros are
   black boxes to the DRC and LVS decks. In the sign-off runs of release-1.0
-  the deck reported 818 markers inside them where each bond pad meets its
+  and b-mends the deck reported 818 markers inside them where each bond pad meets its
   I/O cell, and the antenna check could not judge the inputs of the bond pad
   and the 16 mA pad for want of gate areas in their LEF.
 
