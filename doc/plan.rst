@@ -861,8 +861,8 @@ Revision B's RTL was frozen as it stood at commit 51c9593.
 ``make rtl-freeze-b`` checks the tree against it in CI (``make
 test-rtl-freeze-b`` shows it failing on a changed constant, a missing file
 and an added file). After closure the list was renewed once, with its reason
-in its header, for two functional faults mended at commit ad05302: the last
-radix-8 pass's even sums take one more bit, and a tone-map write that lands
+in its header, for two functional faults mended at commit ad05302: the radix-8
+butterfly's even sums take one more bit, and a tone-map write that lands
 in a map's or the mask's words clears their MAP_VALID bits (specification,
 Transform and Tone maps). The transform is synthesized apart and held, and
 its netlist changed, so the layout was built anew from synthesis (Closure,

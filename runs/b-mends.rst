@@ -10,11 +10,13 @@ on cores 0 to 3 of the 15-core machine from an empty build folder.
 The changes
 -----------
 
-The transform's last radix-8 pass formed its even sums e0 and e1 with the
-rounding constant in 18 bits (``fft_radix8``). With saturated inputs from the
-second pass, u(0) = u(4) = +32,767 and u(2) = u(6) = -32,768, the sum e1 =
-a(0) - a(2) + 2 reaches +131,072 and wrapped to -131,072, so x(768) of such a
-symbol came out -32,768 instead of +32,767. The four sums now take 19 bits.
+The transform's radix-8 butterfly, which serves all three radix-8 passes,
+formed its even sums e0 and e1 with the rounding constant in 18 bits
+(``fft_radix8``). Where its inputs are saturated, u(0) = u(4) = +32,767 and
+u(2) = u(6) = -32,768, as the second pass can leave them for the last, the
+sum e1 = a(0) - a(2) + 2 reaches +131,072 and wrapped to -131,072, so x(768)
+of such a symbol came out -32,768 instead of +32,767. The four sums now take
+19 bits.
 Every other sum and product of the transform was checked against the largest
 value that the specification's arithmetic can reach, by exact bounds over
 every 16-bit input to a pass and by simulation of the radix-8, radix-3 and

@@ -2,8 +2,8 @@ Tests of revision B's two RTL mends (run b-rtl-mends-tests)
 ===========================================================
 
 Two faults of revision B's RTL were mended on main at ad05302, and this run
-adds the tests that catch them. The first sat in the last radix-8 pass. Its
-even sums e0 and e1 took the rounding constant in 18 bits, and e1 = a(0) -
+adds the tests that catch them. The first sat in the radix-8 butterfly, which
+every radix-8 pass uses. Its even sums e0 and e1 took the rounding constant in 18 bits, and e1 = a(0) -
 a(2) + 2 reaches +131,072 when u(0) = u(4) = 32,767 and u(2) = u(6) =
 -32,768 in one part. The sum wrapped to -131,072, so outputs y1 and y3 of
 that part came out -32,768 where the specification (Transform) gives

@@ -34,8 +34,8 @@ smaller die with lower power, to be released as 2.0. It reads IDCODE
 its plan, clock gates on 57.8% of the flops, and a transform that is built
 apart and held, so that a later change elsewhere rebuilds nothing in the
 multipliers. Its RTL was frozen at commit 51c9593 and renewed at commit
-ad05302 for two functional faults found after closure (the last radix-8
-pass wrapped where it must saturate, and a tone-map write left a valid map's
+ad05302 for two functional faults found after closure (the radix-8
+butterfly wrapped where it must saturate, and a tone-map write left a valid map's
 count in force). Its layout, built anew from synthesis with those mends and
 with hold timed on the output crossings in scan capture, is that of commit
 bf7776d: its whole sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run b-mends-signoff), and its own checks pass on the same database
@@ -127,8 +127,9 @@ SHA-256 in CI.
 
 **Revision B: layout closed, with two RTL mends.** The RTL freeze of
 commit 51c9593 was renewed at commit ad05302 (the reason is in the header
-of `freeze/rtl-b.sha256`, which CI checks `rtl/` against): the last radix-8
-pass now saturates where its even sum e1 reached +131,072 and wrapped, and a
+of `freeze/rtl-b.sha256`, which CI checks `rtl/` against): the radix-8
+butterfly, which every radix-8 pass uses, now saturates where its even sum
+e1 reached +131,072 and wrapped, and a
 tone-map write that lands in a map's or the mask's words clears their
 MAP_VALID bits, so no frame is judged by the count of old words. Hold on
 the crossings between out_reader and out_copy, cut in every mode before, is
