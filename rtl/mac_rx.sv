@@ -28,6 +28,9 @@ module mac_rx (
   output logic        rx_block_start,
   output logic        rx_block_end,
   output logic        frame_open,
+  output logic        frame_judged,
+  output logic [2:0]  judged_map,
+  output logic        judged_robo,
   output logic [2:0]  frame_map,
   output logic        frame_robo,
   output logic        frame_taken,
@@ -178,6 +181,14 @@ module mac_rx (
   // a map with no bits would never finish its frame
   assign no_bits = frame_bits == 14'd0;
   assign refuse = reserved_bad || map_bad || too_dense || no_bits;
+
+  // From the cycle in which the descriptor is judged until the block count is taken, the
+  // frame's map words and the mask's words are held against SPI writes, so that the words
+  // that the judgement counted are the words that the frame is sent on. frame_open holds
+  // them from there on. A frame refused in CHECK holds them for that cycle alone.
+  assign frame_judged = state == CHECK || state == COUNT;
+  assign judged_map   = descriptor[2:0];
+  assign judged_robo  = robo;
 
   // block position
   logic [8:0]  word_index;

@@ -50,6 +50,9 @@ module mapper (
   output logic [69:0] map_bits,
   output logic [13:0] robo_bits,
   input  logic        frame_open,
+  input  logic        frame_judged,
+  input  logic [2:0]  judged_map,
+  input  logic        judged_robo,
   input  logic [2:0]  frame_map,
   input  logic        frame_robo
 );
@@ -151,11 +154,12 @@ module mapper (
 
   always_comb begin
     for (int m = 0; m < 5; m++) begin
-      map_in_use[m] = flight_busy[m] || (frame_open && !frame_robo && frame_map == 3'(m));
+      map_in_use[m] = flight_busy[m] || (frame_open && !frame_robo && frame_map == 3'(m)) ||
+                      (frame_judged && !judged_robo && judged_map == 3'(m));
     end
   end
 
-  assign any_in_flight = (flight_busy != '0) || frame_open;
+  assign any_in_flight = (flight_busy != '0) || frame_open || frame_judged;
 
   // ---------------------------------------------------------------------------------------------
   // Repacking into full words per frame

@@ -111,6 +111,9 @@ module pamlico_core (
   wire        dp_hold;
   wire        restart_busy;
   wire        frame_open;
+  wire        frame_judged;
+  wire [2:0]  judged_map;
+  wire        judged_robo;
   wire [2:0]  frame_map;
   wire        frame_robo;
   wire        frame_taken;
@@ -231,6 +234,9 @@ module pamlico_core (
     .rx_block_start (rx_block_start),
     .rx_block_end   (rx_block_end),
     .frame_open     (frame_open),
+    .frame_judged   (frame_judged),
+    .judged_map     (judged_map),
+    .judged_robo    (judged_robo),
     .frame_map      (frame_map),
     .frame_robo     (frame_robo),
     .frame_taken    (frame_taken),
@@ -437,6 +443,9 @@ module pamlico_core (
     .map_bits         (map_bits),
     .robo_bits        (robo_bits),
     .frame_open       (frame_open),
+    .frame_judged     (frame_judged),
+    .judged_map       (judged_map),
+    .judged_robo      (judged_robo),
     .frame_map        (frame_map),
     .frame_robo       (frame_robo)
   );
