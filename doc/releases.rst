@@ -426,6 +426,8 @@ sources stay as they are, so the faults stay in those dies.
   sustained set is taken.
 
 Software for these dies therefore writes a map's MAP_VALID bit 0 before it
-changes the map's words and sets the bit again afterwards. Before it changes
+changes the map's words and sets the bit again afterwards, and changes the
+words of a map or the mask only between frames at the MAC port, never after a
+frame's descriptor has moved and before its block count has. Before it changes
 the mask's words it writes every bit 0, since every map's count depends on the
 mask, and afterwards it sets the mask bit and then the bits of the maps.
