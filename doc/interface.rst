@@ -262,7 +262,7 @@ When several requests meet
 
    * - Case
      - Outcome
-   * - SPI write to a tone map that the open frame uses, or to the mask while any frame is open
+   * - SPI write to a frame's tone map, or to the mask, from the judgement of the frame's descriptor until the mapper has mapped its last symbol
      - ignored, STATUS.map_write_refused set
    * - SPI access to the tone-map memory while the mapper reads it
      - the mapper goes first, and the SPI access completes within 8 core cycles
