@@ -98,10 +98,10 @@ The MAC samples ``mac_ready`` and drives ``mac_data``, ``mac_valid`` and
 ``mac_last`` on the rising edge of ``mac_clk``. A word moves at a rising edge
 where ``mac_valid`` and ``mac_ready`` are both high. ``mac_ready`` is low
 while rst_n or either register reset is asserted, and until the reset
-handshake has completed, and it falls within 250 ns of a register write that asserts a
-reset or of a BIST start. After a datapath reset in mid-frame, that is once a
-frame's first word has moved at the port and before its ``mac_last`` has, the
-die takes and drops words up to the next ``mac_last``. rst_n clears that state
+handshake has completed, and it falls within 250 ns of a register write that
+asserts a reset or of a BIST start. After a datapath reset in mid-frame, that
+is once a frame's first word has moved at the port and before its
+``mac_last`` has, the die takes and drops words up to the next ``mac_last``. rst_n clears that state
 too, so after rst_n in mid-frame the MAC ends the interrupted frame with a
 word that carries ``mac_last``, which the die drops, or starts a new frame.
 
