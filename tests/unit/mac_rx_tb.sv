@@ -43,6 +43,9 @@ module mac_rx_tb;
   logic        rx_block_start;
   logic        rx_block_end;
   logic        frame_open;
+  logic        frame_judged;
+  logic [2:0]  judged_map;
+  logic        judged_robo;
   logic [2:0]  frame_map;
   logic        frame_robo;
   logic        frame_taken;
@@ -75,6 +78,9 @@ module mac_rx_tb;
     .rx_block_start (rx_block_start),
     .rx_block_end   (rx_block_end),
     .frame_open     (frame_open),
+    .frame_judged   (frame_judged),
+    .judged_map     (judged_map),
+    .judged_robo    (judged_robo),
     .frame_map      (frame_map),
     .frame_robo     (frame_robo),
     .frame_taken    (frame_taken),

@@ -53,6 +53,9 @@ module mapper_tb;
   logic [69:0] map_bits;
   logic [13:0] robo_bits;
   logic        frame_open = 1'b0;
+  logic        frame_judged = 1'b0;
+  logic [2:0]  judged_map = '0;
+  logic        judged_robo = 1'b0;
   logic [2:0]  frame_map = '0;
   logic        frame_robo = 1'b0;
 
