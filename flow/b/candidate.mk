@@ -31,7 +31,7 @@ test-bench-additions:
 # Runs of the candidate in the simulator on rtl/, seed 1, a log each
 CANDIDATE_SIM_DIR := build/b/candidate-sim
 CANDIDATE_IDENTITY := $(CANDIDATE_SIM_DIR)/identity.sv
-CANDIDATE_TESTS ?= radix8 map_rewrite maps
+CANDIDATE_TESTS ?= radix8 map_rewrite frame_hold maps
 
 $(CANDIDATE_IDENTITY): tb/candidate/design.json scripts/bench_defines.py
 	mkdir -p $(dir $@)

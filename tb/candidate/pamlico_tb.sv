@@ -2387,6 +2387,193 @@ module pamlico_tb;
     rewrite_range_ends();
   endtask
 
+  // Tone-map writes between a frame's descriptor and its block count. The
+  // frame's map words and the mask words are held from the judgement of the
+  // descriptor, so a write there is refused and the frame goes out on the
+  // words that it was judged on. Each frame is one 16-octet block at rate 1/2
+  // and GI 417, one symbol on map 1 (QPSK) or as ROBO, and its samples are
+  // compared with those of the same frame sent before any write.
+  localparam int HOLD_GAP     = 30000;
+  localparam int HOLD_SAMPLES = 4096;
+  localparam int HOLD_MAP     = 0;
+  localparam int HOLD_MASK    = 1;
+  localparam int HOLD_VALID   = 2;
+
+  localparam int HOLD_IDLE    = 0;
+  localparam int HOLD_KEEP    = 1;
+  localparam int HOLD_COMPARE = 2;
+
+  logic [11:0] hold_kept [2][HOLD_SAMPLES];
+  int          hold_length [2];
+  int          hold_mode = HOLD_IDLE;
+  int          hold_reference = 0;
+  int          hold_index = 0;
+  int          hold_differ = 0;
+  string       hold_first = "";
+  bit          hold_changed = 1'b0;
+
+  always @(negedge dac_clk) begin
+    if (hold_mode != HOLD_IDLE && dac_txen) begin
+      if (hold_mode == HOLD_KEEP) begin
+        if (hold_index < HOLD_SAMPLES)
+          hold_kept[hold_reference][hold_index] = dac_data;
+      end else if (hold_index >= hold_length[hold_reference] ||
+                   dac_data != hold_kept[hold_reference][hold_index]) begin
+        if (hold_differ == 0)
+          hold_first = hold_index >= hold_length[hold_reference]
+                     ? $sformatf("sample %0d is %03h, beyond the %0d of the frame before", hold_index, dac_data,
+                                 hold_length[hold_reference])
+                     : $sformatf("sample %0d is %03h, where the frame before gave %03h", hold_index, dac_data,
+                                 hold_kept[hold_reference][hold_index]);
+        hold_differ++;
+      end
+      hold_index++;
+    end
+  end
+
+  // a frame sent with no write near it, whose samples the later one must repeat
+  task automatic hold_keep(input string what, input logic [15:0] descriptor, input int reference);
+    hold_reference = reference;
+    hold_index = 0;
+    hold_mode = HOLD_KEEP;
+    expect_frame_sent(what, descriptor, MAP_PAYLOAD, 1, dac_bursts);
+    hold_mode = HOLD_IDLE;
+    hold_length[reference] = hold_index;
+    if (hold_index != 3072 + guard_samples(2'd0) + ROLL_OFF)
+      fail($sformatf("%s: %0d samples kept", what, hold_index));
+  endtask
+
+  // Every slice of words [first, first + 72] must still hold 'nibble'.
+  task automatic hold_readback(input string what, input int first, input logic [3:0] nibble);
+    int differ;
+    spi_read_burst(REG_TONE_MAP + 16'(4 * first), 4 * MAP_WORDS);
+    differ = 0;
+    for (int i = 0; i < 4 * MAP_WORDS; i++)
+      differ += int'(spi_buffer[i] !== {4{nibble}});
+    if (differ != 0) begin
+      fail($sformatf("%s: %0d of %0d slices of words %0d to %0d read back changed, the first %04h for %04h",
+                     what, differ, 4 * MAP_WORDS, first, first + MAP_WORDS - 1, spi_buffer[0], {4{nibble}}));
+      hold_changed = 1'b1;
+    end
+  endtask
+
+  // The descriptor moves, and the block count waits until the part's writes
+  // are done and at least 'gap' mac_clk periods have passed.
+  task automatic hold_frame(input string what, input logic [15:0] descriptor, input int reference,
+                            input int gap, input int part);
+    logic [15:0] frames;
+    logic [15:0] refusals;
+    logic [15:0] sent;
+    logic [15:0] valid;
+    int          moved;
+    int          bursts;
+    int          first;
+    logic [3:0]  nibble;
+    bit          ended;
+
+    first = part == HOLD_MASK ? MASK_BASE : 80;
+    nibble = part == HOLD_MASK ? 4'h8 : 4'h2;
+    valid = part == HOLD_VALID ? 16'h0021 : 16'h0023;
+    spi_read(REG_FRAME_COUNT, frames);
+    spi_read(REG_REFUSED_COUNT, refusals);
+    spi_read(REG_SYMBOL_COUNT, sent);
+
+    queue_frame(descriptor, MAP_PAYLOAD);
+    stream_pause = 1;
+    mac_go();
+    for (int i = 0; i < 50 && stream_next < 1; i++)
+      #(1000.0);
+    moved = mac_clk_rises;
+    if (stream_next != 1)
+      fail($sformatf("%s: the descriptor was not taken", what));
+
+    if (part == HOLD_VALID)
+      spi_write(REG_MAP_VALID, 16'h0021);
+    fill_tone_words(first, 4'h0);
+    expect_value({what, ": STATUS in the gap"}, REG_STATUS, 16'h0008, STATUS_EVENTS);
+    expect_value({what, ": MAP_VALID in the gap"}, REG_MAP_VALID, valid);
+    expect_number({what, ": FRAME_COUNT in the gap"}, REG_FRAME_COUNT, frames);
+    spi_write(REG_STATUS, 16'h0008);
+    while (mac_clk_rises - moved < gap)
+      #(1000.0);
+    note($sformatf("%s: block count after %0d mac_clk periods", what, mac_clk_rises - moved));
+
+    bursts = dac_bursts;
+    hold_reference = reference;
+    hold_index = 0;
+    hold_differ = 0;
+    hold_mode = HOLD_COMPARE;
+    stream_pause = -1;
+    wait_mac_idle(50000.0);
+    wait_burst_start(bursts, 400000.0);
+    wait_dac_quiet(2000, 400000.0);
+    hold_mode = HOLD_IDLE;
+    ended = dac_low_run >= 2000;
+    if (dac_bursts != bursts + 1)
+      fail($sformatf("%s: %0d bursts, expected one", what, dac_bursts - bursts));
+    if (hold_differ != 0 || hold_index != hold_length[reference])
+      fail($sformatf("%s: %0d samples, %0d of them unlike the frame before (%0d samples); %s", what, hold_index,
+                     hold_differ, hold_length[reference], hold_first));
+    expect_number({what, ": FRAME_COUNT"}, REG_FRAME_COUNT, frames + 16'd1);
+    expect_number({what, ": REFUSED_COUNT"}, REG_REFUSED_COUNT, refusals);
+
+    // A frame that does not end has sent symbols on words that its count does
+    // not describe, so its symbol counts are not checked as well.
+    if (ended) begin
+      expect_number({what, ": SYMBOL_COUNT"}, REG_SYMBOL_COUNT, sent + 16'd1);
+      expect_value({what, ": STATUS after the frame"}, REG_STATUS, 16'h0000, STATUS_EVENTS | 16'h0400);
+    end
+    hold_readback(what, first, nibble);
+    expect_value({what, ": MAP_VALID after the frame"}, REG_MAP_VALID, valid);
+    if (ended) begin
+      expect_number({what, ": SYMBOL_COUNT once the words are read"}, REG_SYMBOL_COUNT, sent + 16'd1);
+      if (dac_txen !== 1'b0)
+        fail($sformatf("%s: dac_txen high once the words are read", what));
+    end
+  endtask
+
+  // After an rst_n: the words that the part before left, written back if
+  // they changed, and MAP_VALID and CONTROL as at start-up
+  task automatic hold_restart(input string what);
+    start_die();
+    if (hold_changed) begin
+      fill_tone_words(MASK_BASE, 4'h8);
+      fill_tone_words(80, 4'h2);
+      hold_changed = 1'b0;
+    end
+    enable_maps(what, 1155, 2310, 2310);
+  endtask
+
+  // Start-up with every carrier unmasked (words 473 to 479 zero), map 0 BPSK
+  // and map 1 QPSK, MAP_VALID 0x23, then (a) map 1's words written in a gap
+  // of 30,000 mac_clk periods under a frame on map 1, (b) every carrier
+  // masked under a ROBO frame and (c) MAP_VALID bit 1 written 0 before map 1's
+  // words. (b) and (c) start after an rst_n.
+  task automatic run_frame_hold;
+    deadline = $realtime + 10.0e6;
+    start_die();
+
+    note("frame hold: start-up with maps 0 and 1");
+    fill_tone_words(MASK_BASE, 4'h8);
+    for (int i = 0; i < 28; i++)
+      spi_buffer[i] = 16'h0000;
+    spi_write_burst(REG_TONE_MAP + 16'(4 * (MASK_BASE + MAP_WORDS)), 28);
+    fill_tone_words(0, 4'h1);
+    fill_tone_words(80, 4'h2);
+    enable_maps("frame hold start-up", 1155, 2310, 2310);
+    hold_keep("frame on map 1", 16'h0001, 0);
+    hold_keep("ROBO frame", 16'h0008, 1);
+
+    note("frame hold (a): map 1's words between descriptor and block count");
+    hold_frame("(a) frame on map 1", 16'h0001, 0, HOLD_GAP, HOLD_MAP);
+    hold_restart("(b) start-up");
+    note("frame hold (b): every carrier masked under a ROBO frame");
+    hold_frame("(b) ROBO frame", 16'h0008, 1, 0, HOLD_MASK);
+    hold_restart("(c) start-up");
+    note("frame hold (c): MAP_VALID bit 1 written 0, then map 1's words");
+    hold_frame("(c) frame on map 1", 16'h0001, 0, 0, HOLD_VALID);
+  endtask
+
   // Each test runs in a process of its own.
   localparam int TEST_NONE    = 0;
   localparam int TEST_CASE    = 1;
@@ -2396,6 +2583,7 @@ module pamlico_tb;
   localparam int TEST_MAPS    = 5;
   localparam int TEST_REWRITE = 6;
   localparam int TEST_RADIX8  = 7;
+  localparam int TEST_HOLD    = 8;
 
   int test_started = TEST_NONE;
   bit test_finished = 1'b0;
@@ -2439,6 +2627,7 @@ module pamlico_tb;
       run_maps();
       run_radix8();
       run_map_rewrite();
+      run_frame_hold();
       test_finished = 1'b1;
     end
   end
@@ -2455,6 +2644,14 @@ module pamlico_tb;
     wait (test_started != TEST_NONE);
     if (test_started == TEST_RADIX8) begin
       run_radix8();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started != TEST_NONE);
+    if (test_started == TEST_HOLD) begin
+      run_frame_hold();
       test_finished = 1'b1;
     end
   end
@@ -2515,6 +2712,8 @@ module pamlico_tb;
         test_started = TEST_REWRITE;
       "radix8":
         test_started = TEST_RADIX8;
+      "frame_hold":
+        test_started = TEST_HOLD;
       default:
         fail({"unknown test '", test_name, "'"});
     endcase
