@@ -39,10 +39,12 @@ global_route -start_incremental
 # TDO clock
 # The TAP's TDO flop takes TCK's falling edge through an inverter at the end
 # of a leaf of the TCK tree. The pad's input cell passes a falling edge about
-# 0.5 ns later than a rising one, so that flop's clock came 0.58 ns after
-# every other TCK sink at the slow corner, against the skew limit of 0.6 ns.
-# The inverter now takes TCK from the pad, ahead of the tree's buffers, and
-# the leaf buffers that are left without a load go.
+# 0.5 ns later than a rising one, so that flop's clock came about 0.58 ns
+# after every other TCK sink at the slow corner, against the skew limit of
+# 0.6 ns. Taken straight from the pad it came 0.77 ns early on a deeper tree.
+# The inverter therefore moves up its branch to the net whose arrival brings
+# the flop closest to the middle of the other TCK sinks, by the extracted
+# slow-corner timing, and the buffers left without a load go.
 set block [ord::get_db_block]
 set tck_root [pad_core_net [pad jtag_tck] p2c]
 set tdo_flops {}
@@ -60,9 +62,56 @@ if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
   utl::error FLW 81 "The TDO flop's clock comes from [$inverter getName], not an inverter."
 }
 set leaf [[$inverter findITerm A] getNet]
-[$inverter findITerm A] disconnect
-[$inverter findITerm A] connect $tck_root
-odb::dbWire_destroy [$tck_root getWire]
+
+# the branch from the leaf up to the pad, each net with the pin it feeds on the way down
+set branch [list $leaf "[$inverter getName]/A"]
+set net $leaf
+while {$net ne $tck_root} {
+  set buffer [[$net getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    utl::error FLW 83 "[$buffer getName] on the TDO flop's branch is not a buffer."
+  }
+  set net [[$buffer findITerm A] getNet]
+  lappend branch $net "[$buffer getName]/A"
+}
+
+# latencies as the skew check counts them, the falling-edge flop from the fall
+set tck [get_clocks clk_tck]
+lassign [lmap time [$tck waveform] {sta::time_sta_ui $time}] rise_edge fall_edge
+set others {}
+set tdo_latency ""
+foreach pin [all_registers -clock $tck -clock_pins] {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  set edge [expr {$fall < $rise ? $fall_edge : $rise_edge}]
+  if {[string match {u_core.u_jtag_tap.tdo$_DFF_N*} [get_full_name [get_cells -of_objects $pin]]]} {
+    set tdo_latency [expr {$rise - $edge}]
+  } else {
+    lappend others [expr {$rise - $edge}]
+  }
+}
+if {$tdo_latency eq "" || ![llength $others]} {
+  utl::error FLW 84 "No TCK latency for the TDO flop or for the other sinks."
+}
+set target [expr {([tcl::mathfunc::min {*}$others] + [tcl::mathfunc::max {*}$others]) / 2.0}]
+set leaf_arrival [get_property [get_pins [lindex $branch 1]] arrival_max_rise]
+set tap ""
+foreach {net pin} $branch {
+  set latency [expr {$tdo_latency - $leaf_arrival + [get_property [get_pins $pin] arrival_max_rise]}]
+  puts [format "TDO_CLOCK %s: %.3f ns against %.3f" [$net getName] $latency $target]
+  if {$tap eq "" || abs($latency - $target) < $best} {
+    set tap $net
+    set best [expr {abs($latency - $target)}]
+  }
+}
+
+if {$tap ne $leaf} {
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect $tap
+  if {[$tap getWire] ne "NULL"} {
+    odb::dbWire_destroy [$tap getWire]
+  }
+}
 proc input_loads {net} {
   set loads 0
   foreach term [$net getITerms] {
@@ -73,18 +122,15 @@ proc input_loads {net} {
   return [expr {$loads + [llength [$net getBTerms]]}]
 }
 set net $leaf
-while {$net ne $tck_root && [input_loads $net] == 0} {
+while {$net ne $tap && [input_loads $net] == 0} {
   set buffer [[$net getFirstOutput] getInst]
-  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    utl::error FLW 82 "[$buffer getName] drives an unloaded TCK net and is not a buffer."
-  }
   set upper [[$buffer findITerm A] getNet]
   puts "TDO_CLOCK [$buffer getName] removed"
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   set net $upper
 }
-puts "TDO_CLOCK [$inverter getName] on [$tck_root getName]"
+puts "TDO_CLOCK [$inverter getName] on [$tap getName]"
 
 # electrical
 # Sign-off extracts after this stage's routing, so 15% of each capacitance
