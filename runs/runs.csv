@@ -47,3 +47,6 @@ b-closure-3,GDS,0.101,0.00,0.109,,1,1040749,"444a86f: frozen halos, rows trimmed
 b-closure-4,GDS,0.116,0.00,0.109,,0,1046123,"171c4c5, the closed layout: rows also trimmed at macro corners (120); whole sign-off --record (run b-signoff, 5,411 s): SIGNOFF PASS, 29 passed; power 55.39 mW, IR 0.33%, DRC/LVS clean, 12 antenna diodes; own checks 10 of 10 pass (skew clk_core 0.576 ns, clk_tck 0.036 ns; BIST drop 0.582%); utilization 59.7% by class"
 b-mends-1,GDS,0.104,0.00,0.109,,,1044762,"first build with the RTL mends of ad05302 and the scan-capture crossing hold (95b7e02), from synthesis: whole sign-off --record stopped after crossings failed on dac_data[2] (chain 2 now ends on clk_core flops, timed against clk_sample); the passed checks up to then (lock to parasitics) seen"
 b-mends,GDS,0.104,0.00,0.109,,0,1044762,"bf7776d, dac_data[2] on clk_core in scan: placement, CTS and final DEFs byte-equal to b-mends-1; whole sign-off --record (run b-mends-signoff, 6,903 s): SIGNOFF PASS, 29 passed; power 55.54 mW, IR 0.30%, DRC/LVS clean, 11 antenna diodes; scan-capture crossing hold +0.240 ns (closure-4 -0.500 ns); own checks 10 of 10 (skew clk_core 0.443 ns, BIST drop 0.530%); utilization 59.7% by class"
+b-hold-1,GDS,,,,,,,"first build with the frame-hold mend of b8b5e7c, from synthesis: sign-off crossings failed on dac_data[2] (chain 2 ends on out_reader n_first_2, clk_sample, timed against clk_core); whole sign-off stopped"
+b-hold-2,GDS,0.123,0.00,0.109,,,,"b3ed35c, dac_data[2] on clk_sample in scan: rebuilt in a clone, every DEF byte-equal to b-hold-1; crossings 25 of 25; own skew check failed, clk_tck 0.769 ns (TDO flop fed from the pad, 0.77 ns before a later TCK tree); whole sign-off stopped"
+b-hold,GDS,0.123,0.00,0.109,,0,1043614,"bf274bd, ECO stage taps the TDO flop's inverter on its branch by timing (clknet_4_0_0): clk_tck skew 0.106 ns; ECO and final rebuilt in a clone, DEFs and netlist byte-equal, GDS equal by shapes; whole sign-off --record (run b-hold-signoff, 6,426 s): SIGNOFF PASS, 29 passed; power 55.04 mW, IR 0.27%, DRC/LVS clean; own checks 10 of 10 (clk_core skew 0.573 ns, BIST drop 0.525%); utilization 59.6% by class"

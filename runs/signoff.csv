@@ -17,20 +17,20 @@ pamlico_tx,timed_endpoints,53972
 pamlico_tx,wire_length_um,4.49374e+06
 pamlico_tx_b,bench_bist_cycles,10271
 pamlico_tx_b,bench_symbol_cycles,4201
-pamlico_tx_b,cell_area_um2,1.04476e+06
+pamlico_tx_b,cell_area_um2,1.04361e+06
 pamlico_tx_b,core_area_um2,3.83127e+06
 pamlico_tx_b,die_area_um2,7.31842e+06
 pamlico_tx_b,excepted_endpoints,2206
 pamlico_tx_b,exceptions,32
-pamlico_tx_b,hold_slack_ns,0.108644
+pamlico_tx_b,hold_slack_ns,0.108774
 pamlico_tx_b,max_delays_ns,8
 pamlico_tx_b,period_ns,8.695
-pamlico_tx_b,power_mw,55.54
-pamlico_tx_b,setup_slack_ns,0.104491
-pamlico_tx_b,signal_wire_above_metal5_um,-1.16415e-10
-pamlico_tx_b,synth_cells,55936
-pamlico_tx_b,timed_endpoints,52602
-pamlico_tx_b,wire_length_um,3.64209e+06
+pamlico_tx_b,power_mw,55.0417
+pamlico_tx_b,setup_slack_ns,0.123376
+pamlico_tx_b,signal_wire_above_metal5_um,0
+pamlico_tx_b,synth_cells,56131
+pamlico_tx_b,timed_endpoints,52606
+pamlico_tx_b,wire_length_um,3.57636e+06
 pamlico_tx_eco1,bench_bist_cycles,10271
 pamlico_tx_eco1,bench_symbol_cycles,4199
 pamlico_tx_eco1,cell_area_um2,1.16137e+06
