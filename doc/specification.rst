@@ -456,9 +456,10 @@ the descriptor has moved at the MAC port, until the mapper has mapped the
 frame's last symbol, SPI writes to its map's words, and to the mask words, are
 ignored and set ``STATUS.map_write_refused``. This covers words 80 m to
 80 m + 79 of the frame's map m and words 400 to 511 of the mask. A ROBO frame
-protects the mask alone. A write that lands before the judgement clears the
-map's valid bit (below), so the frame is refused. A frame is thus never sent
-on words other than those its count was made from. Writes to the other maps land at once. A tone-map
+protects the mask alone. A frame refused at its descriptor holds them for
+the one core cycle of its judgement. A write that lands before the judgement
+clears the map's valid bit (below), so the frame is refused. A frame is thus
+never sent on words other than those its count was made from. Writes to the other maps land at once. A tone-map
 switch happens between frames. The mapper reads the next frame's first map and
 mask words before the last symbol of the current frame ends, so the bit pointer
 does not stall at the switch.
