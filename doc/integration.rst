@@ -39,7 +39,7 @@ test, the two faults of the released dies mended (release history, Faults of
 releases 1.0 to 1.2) and revision B's IDCODE and VERSION. Revision B is the
 same die made smaller, to be released as 2.0, and the released layouts above
 are rebuilt from their own frozen sources (release history, Rebuilding a
-release). Its layout is that of run b-mends, and the figures on this page
+release). Its layout is that of run b-hold, and the figures on this page
 that come from a layout are that layout's unless they name a release.
 
 Die and pads
@@ -105,13 +105,14 @@ pad cell takes VDD and VSS as well. The east side carries no core supply pad,
 because the core's north-east corner is kept free. Every supply pad must be
 bonded, because the grid was analysed fed at all six VDD and all six VSS pads.
 
-At the full 1024-QAM workload the die draws 55.5 mW, 23.9 mW of it in the
-pad cells, with a static drop of 0.26% on VDD and 0.30% on VSS fed at the
-pads (sign-off, b-mends). The memory test on every macro draws 57.0 mW in
+At the full 1024-QAM workload the die draws 55.0 mW, 23.9 mW of it in the
+pad cells, with a static drop of 0.27% on VDD and 0.24% on VSS fed at the
+pads (sign-off, b-hold). The memory test on every macro draws 56.5 mW in
 the core (simulated on the final netlist, with 2.6 mW more in the pads),
-with a drop of 0.53% on VDD and 0.50% on VSS (project checks, b-mends). Releases 1.0 to 1.2 draw 81.7 mW
-at the workload and 99.0 mW in the memory test (release history). The pads'
-own current and the IOVDD and IOVSS nets were not analysed.
+with a drop of 0.53% on VDD and 0.46% on VSS (project checks, b-hold).
+Releases 1.0 to 1.2 draw 81.7 mW at the workload and 99.0 mW in the memory
+test (release history). The pads' own current and the IOVDD and IOVSS nets
+were not analysed.
 
 Clocks
 ------
@@ -201,7 +202,7 @@ the clock edge on, and outputs change only after it.
      - at most 8 ns from their flop to the pin
    * - every other pin in scan
      - scan_shift, scan_capture
-     - clk_core, or clk_sample for dac_data[4:3], dac_data[1:0], dac_data[11:8] and dac_txen
+     - clk_core, or clk_sample for dac_data[4:0], dac_data[11:8] and dac_txen
      - inputs at most 20 ns after the edge, outputs valid 20 ns before the next
 
 The MAC budgets leave the MAC die 13 ns for its clock-to-output plus the board
@@ -299,7 +300,7 @@ BIST is started over JTAG (instruction 0b0100, a one shifted in and updated)
 with test_mode low, and is polled through instruction 0b0101 or the
 BIST_STATUS register. It takes about 10,300 core cycles (10,271 in the RTL
 testbench, 10,271 to 10,272 on the final netlists of release-1.0 and
-b-mends). The test resets
+b-hold). The test resets
 the datapath and the output first, and afterwards the tone maps are invalid
 and the datapath stays in reset. Software must write the maps again and clear
 CONTROL before traffic.
@@ -361,13 +362,12 @@ scan outputs: scan_in[7:0] enter on mac_data[7:0] and scan_out[7:0] leave on
 dac_data[7:0]. scan_en selects shift. The tester drives clk_core, clk_sample
 and jtag_tck with the same 50 ns waveform during shift, and holds rst_n high,
 because test_mode hands the reset pin straight to the flops. The eight
-chains hold 902 or 903 flops each, 7,217 in all (b-mends), and their order,
+chains hold 902 or 903 flops each, 7,217 in all (b-hold), and their order,
 clocks and lockup latches come in the scan chain files of the hand-off and in
-the Pamlico-TX scan chain description. Chains 0, 1, 3 and 4 end on clk_sample
-flops, so their scan outputs are timed against clk_sample, and chain 2 ends
-on clk_core. The waveforms, the pins and the tester time are in the
-Pamlico-TX test description. The
-TAP is not on the chains and stays usable in scan mode.
+the Pamlico-TX scan chain description. Chains 0 to 4 end on clk_sample flops,
+so their scan outputs are timed against clk_sample. The waveforms, the pins
+and the tester time are in the Pamlico-TX test description. The TAP is not
+on the chains and stays usable in scan mode.
 
 Later ECOs
 ----------
@@ -416,7 +416,7 @@ Known limits
   faster.
 - The kit's I/O cells, bond pads, corner and filler cells and SRAM macros are
   black boxes to the DRC and LVS decks. In the sign-off runs of release-1.0
-  and b-mends the deck reported 818 markers inside them where each bond pad meets its
+  and b-hold the deck reported 818 markers inside them where each bond pad meets its
   I/O cell, and the antenna check could not judge the inputs of the bond pad
   and the 16 mA pad for want of gate areas in their LEF.
 

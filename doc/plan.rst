@@ -860,13 +860,16 @@ Revision B's RTL was frozen as it stood at commit 51c9593.
 ``freeze/rtl-b.sha256`` lists every file of ``rtl/`` with its SHA-256, and
 ``make rtl-freeze-b`` checks the tree against it in CI (``make
 test-rtl-freeze-b`` shows it failing on a changed constant, a missing file
-and an added file). After closure the list was renewed once, with its reason
+and an added file). After closure the list was renewed, with its reason
 in its header, for two functional faults mended at commit ad05302: the radix-8
 butterfly's even sums take one more bit, and a tone-map write that lands
 in a map's or the mask's words clears their MAP_VALID bits (specification,
 Transform and Tone maps). The transform is synthesized apart and held, and
 its netlist changed, so the layout was built anew from synthesis (Closure,
-below). At the freeze:
+below). It was renewed again at commit b8b5e7c, where a frame's map and mask
+words are protected from the judgement of its descriptor rather than from
+its block count, so that no write lands between the two (specification, Tone
+maps); the layout was again built anew from synthesis. At the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -926,23 +929,25 @@ times, about 10 minutes in all at 4 threads):
 #. Global route, hold on the global routes, antenna diodes, filler cells and
    detailed route.
 #. The ECO stage on the routed database, extracted as sign-off extracts:
-   the TAP's falling-edge TDO flop takes TCK from the pad ahead of the tree
-   (the pad passes a falling edge about 0.5 ns later than a rising one, which
-   put that flop 0.58 ns after the other TCK sinks), then electrical repair
+   the TAP's falling-edge TDO flop takes TCK from the net of its branch whose
+   arrival brings it closest to the middle of the other TCK sinks (the pad
+   passes a falling edge about 0.5 ns later than a rising one, which put that
+   flop 0.58 ns after the other TCK sinks at the end of its leaf), then electrical repair
    with 15% margin, setup repair with 0.2 ns margin, hold repair with 0.1 ns
    margin in every mode and corner, and an incremental route.
 #. The final database, DEF and netlist, and timing on extracted wires.
 #. The GDS: the cells' layouts merged, the kit's seal ring, our density
    fill in tiles and the kit's fill of the two top metals (``make b-gds``).
 
-The layout was first closed at commit 171c4c5 (run record b-closure) and
+The layout was first closed at commit 171c4c5 (run record b-closure),
 built again from synthesis with the two RTL mends and the scan-capture hold
-on the crossings (run record b-mends). The layout now is that of commit
-bf7776d. Its whole sign-off with ``--record`` (run
-b-mends-signoff) is SIGNOFF PASS: every mode meets setup and hold at the three
-corners (worst setup +0.104 ns, bist at the slow corner; worst hold +0.109 ns
-at the fast corner, scan capture included), the workload takes 55.54 mW
-against the goal of 57.8 mW, the static drop is 0.30%, and DRC, LVS and
+on the crossings (run record b-mends), and once more with the frame-hold
+mend (run record b-frame-hold). The layout now is that of commit bf274bd.
+Its whole sign-off with ``--record`` (run
+b-hold-signoff) is SIGNOFF PASS: every mode meets setup and hold at the three
+corners (worst setup +0.123 ns, bist at the slow corner; worst hold +0.109 ns
+at the fast corner, scan capture included), the workload takes 55.04 mW
+against the goal of 57.8 mW, the static drop is 0.27%, and DRC, LVS and
 antennas are clean. Revision B's own checks pass on the same database.
 
 Spare cells are the released groups (two inverters, two buffers, two NAND2,
@@ -998,13 +1003,24 @@ record b-closure):
      - Chain 2 of the mended placement ends on clk_core flops, and dac_data[2]
        was timed against clk_sample
      - dac_data[2] against clk_core, the other four pins as before
+   * - Crossing at a scan pin (frame-hold layout)
+     - sign-off crossings, one item
+     - Chain 2 ends on the reader's clk_sample flop n_first_2 again, and
+       dac_data[2] was timed against clk_core
+     - dac_data[2] against clk_sample, with dac_data[0], [1], [3] and [4]
+   * - TCK skew (frame-hold layout)
+     - own skew check, 0.769 ns
+     - The TCK tree is later at its leaves (1.97 ns), so the TDO flop, fed
+       from the pad, came 0.77 ns early
+     - The ECO stage taps the TDO flop's inverter on the net of its branch
+       whose arrival comes closest to the other sinks: 0.106 ns
 
 Utilization is held to 54% at placement, where it sets the die, and reported
 by cell class on the final database (``make b-utilization``), against the
 free area of 1,751,021 um2 (core less the notch and the macros with their
 halos):
 
-.. list-table:: Cell area by class (run b-mends)
+.. list-table:: Cell area by class (run b-hold)
    :header-rows: 1
 
    * - Class
@@ -1013,14 +1029,14 @@ halos):
      - Final (um2)
      - Final
    * - Logic
-     - 434,088
-     - 24.79%
-     - 432,694
-     - 24.71%
+     - 434,647
+     - 24.82%
+     - 434,186
+     - 24.80%
    * - Flops
-     - 463,657
+     - 463,585
      - 26.48%
-     - 463,657
+     - 463,585
      - 26.48%
    * - Clock gates
      - 4,627
@@ -1028,34 +1044,34 @@ halos):
      - 4,627
      - 0.26%
    * - Scan
-     - 276
+     - 305
      - 0.02%
-     - 6,423
+     - 6,499
      - 0.37%
    * - Ties
-     - 11,452
+     - 11,460
      - 0.65%
-     - 11,452
+     - 11,460
      - 0.65%
    * - Repair buffers
-     - 57,785
-     - 3.30%
-     - 50,027
-     - 2.86%
+     - 56,814
+     - 3.24%
+     - 49,161
+     - 2.81%
    * - Hold buffers
      - 0
      - 0.00%
-     - 38,240
+     - 38,110
      - 2.18%
    * - Clock buffers
      - 0
      - 0.00%
-     - 27,682
-     - 1.58%
+     - 26,000
+     - 1.48%
    * - Antenna cells
      - 0
      - 0.00%
-     - 60
+     - 87
      - 0.00%
    * - Spares
      - 0
@@ -1063,16 +1079,16 @@ halos):
      - 9,899
      - 0.57%
    * - Total, fillers apart
-     - 971,885
-     - 55.50%
-     - 1,044,762
-     - 59.67%
+     - 971,437
+     - 55.48%
+     - 1,043,614
+     - 59.60%
    * - Filler cells (not counted)
      - 0
      - 0.00%
-     - 683,033
-     - 39.01%
+     - 684,181
+     - 39.07%
 
-The final layout holds 59.7% against 55.5% placed. Almost all of the 4.2
+The final layout holds 59.6% against 55.5% placed. Almost all of the 4.1
 points are hold, clock and repair buffers and the spare groups (release 1.0
 went from 55.7% to 58.0%).
