@@ -932,9 +932,10 @@ times, about 10 minutes in all at 4 threads):
    the TAP's falling-edge TDO flop takes TCK from the net of its branch whose
    arrival brings it closest to the middle of the other TCK sinks (the pad
    passes a falling edge about 0.5 ns later than a rising one, which put that
-   flop 0.58 ns after the other TCK sinks at the end of its leaf), then electrical repair
-   with 15% margin, setup repair with 0.2 ns margin, hold repair with 0.1 ns
-   margin in every mode and corner, and an incremental route.
+   flop 0.58 ns after the other TCK sinks at the end of its leaf), then
+   electrical repair with 15% margin, setup repair with 0.2 ns margin, hold
+   repair with 0.1 ns margin in every mode and corner, and an incremental
+   route.
 #. The final database, DEF and netlist, and timing on extracted wires.
 #. The GDS: the cells' layouts merged, the kit's seal ring, our density
    fill in tiles and the kit's fill of the two top metals (``make b-gds``).

@@ -10,7 +10,7 @@ ring, implemented flat as one level, `pamlico_tx`.
 
 ![Closed layout of revision B](doc/layout-b.png)
 
-Revision B's layout (run b-mends, drawn by KLayout from its sealed GDS
+Revision B's layout (run b-hold, drawn by KLayout from its sealed GDS
 without fill): the transform's four memories in the middle and bottom
 bands with its logic between them, the turbo encoder's and tone-map
 memories at the upper left, the channel interleaver's two beside them, the
@@ -36,40 +36,42 @@ apart and held, so that a later change elsewhere rebuilds nothing in the
 multipliers. Its RTL was frozen at commit 51c9593 and renewed at commit
 ad05302 for two functional faults found after closure (the radix-8
 butterfly wrapped where it must saturate, and a tone-map write left a valid map's
-count in force). Its layout, built anew from synthesis with those mends and
-with hold timed on the output crossings in scan capture, is that of commit
-bf7776d: its whole sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run b-mends-signoff), and its own checks pass on the same database
+count in force), and at commit b8b5e7c for the rest of the second (a
+tone-map write between a frame's descriptor and its block count still
+landed, and the frame was taken on the new words). Its layout, built anew
+from synthesis with those mends, is that of commit bf274bd: its whole
+sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run b-hold-signoff), and its own checks pass on the same database
 ([implementation plan](doc/plan.rst), section Revision B as built; run
-records [b-mends](runs/b-mends.rst) and [b-closure](runs/b-closure.rst)). The released sources are frozen in
+records [b-frame-hold](runs/b-frame-hold.rst), [b-mends](runs/b-mends.rst) and [b-closure](runs/b-closure.rst)). The released sources are frozen in
 `releases/1.0/` and the ECO patches in `eco/`, and every release is rebuilt
 from them.
 
 ## Targets and results
 
-Revision B's figures come from run b-mends-signoff, the whole sign-off with
-`--record` on the layout of commit bf7776d (run record
-[b-mends](runs/b-mends.rst)), and from revision B's own checks (`make
+Revision B's figures come from run b-hold-signoff, the whole sign-off with
+`--record` on the layout of commit bf274bd (run record
+[b-frame-hold](runs/b-frame-hold.rst)), and from revision B's own checks (`make
 b-own-checks`) on the same database. *Sign-off* is the sign-off command,
 *own* the project's checks.
 
 | Target | Required | Revision B | Source |
 |---|---|---|---|
-| Setup and hold, every mode, slow, typical and fast | met at 8.695 ns (clk_core), 50 ns (scan), with 5% OCV | met: worst setup +0.104 ns (bist, slow), worst hold +0.109 ns (fast corner, every mode); func +0.378 / +0.109 ns; hold on the output crossings in scan capture +0.240 ns (`make b-crossing-hold`) | sign-off, own |
+| Setup and hold, every mode, slow, typical and fast | met at 8.695 ns (clk_core), 50 ns (scan), with 5% OCV | met: worst setup +0.123 ns (bist, slow), worst hold +0.109 ns (fast corner, every mode); func +0.374 / +0.109 ns; hold on the output crossings in scan capture +0.260 ns (`make b-crossing-hold`) | sign-off, own |
 | Total negative slack, failing endpoints | none | 0 ns and 0 everywhere | sign-off |
 | Port budgets: MAC, DAC, JTAG (every mode), others in scan | 13/10, 5.3, 20/15, 20 ns | met | sign-off |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (19 board-facing pad pins listed) | sign-off |
 | symbol_cycles, bist_cycles | at most 4,800; under 20,000 | 4,201; 10,271 (bench), 10,271 and 10,272 on the final netlist | sign-off, own |
-| Workload power, typical corner | at most 57.8 mW | 55.54 mW (clock network 9.47, registers 17.55, logic 3.24, macros 1.35, pads 23.92) | sign-off |
-| Static drop, workload | 1.6% | VDD 0.262%, VSS 0.303% (3.64 mV) | sign-off |
-| Static drop, memory test on every macro | 1.6% (2% at 1.25x) | 57.02 mW simulated: VDD 0.530%, VSS 0.501%; 0.663% and 0.626% at 1.25x | own |
-| Antennas, router, DRC, LVS | none, none, clean, clean | none (11 diodes), 0, clean (818 markers inside the kit's pad cells not counted), clean | sign-off |
-| Equivalence of the final netlist with the synthesis; RTL against layout; crossings | pass | pass; pass (543 of 7,317 registers' next states on 64 random runs of 20,000 cycles, the rest proved); pass, 25 items | sign-off |
-| Skew per domain, every mode, slow and fast | 0.6 ns | clk_core 0.443, clk_sample 0.242, clk_mac 0.066, clk_tck 0.045 ns (slow; fast at most 0.177) | own |
-| Scan chains; scan, memory-test, power-up and four-state simulations on the final netlist | 8 within 2%, a lockup latch at each clock change; pass | 902 and 903 flops, lockup latches in chains 0, 1, 3 and 4; pass (3, 3, 12 and 3 random starts) | own |
+| Workload power, typical corner | at most 57.8 mW | 55.04 mW (clock network 8.97, registers 17.54, logic 3.26, macros 1.35, pads 23.93) | sign-off |
+| Static drop, workload | 1.6% | VDD 0.272%, VSS 0.243% (3.26 mV) | sign-off |
+| Static drop, memory test on every macro | 1.6% (2% at 1.25x) | 56.53 mW simulated: VDD 0.525%, VSS 0.463%; 0.656% and 0.578% at 1.25x | own |
+| Antennas, router, DRC, LVS | none, none, clean, clean | none (16 antenna cells), 0, clean (818 markers inside the kit's pad cells not counted), clean | sign-off |
+| Equivalence of the final netlist with the synthesis; RTL against layout; crossings | pass | pass; pass (546 of 7,317 registers' next states on 64 random runs of 20,000 cycles, the rest proved); pass, 25 items | sign-off |
+| Skew per domain, every mode, slow and fast | 0.6 ns | clk_core 0.573, clk_sample 0.140, clk_mac 0.192, clk_tck 0.106 ns (slow; fast at most 0.187) | own |
+| Scan chains; scan, memory-test, power-up and four-state simulations on the final netlist | 8 within 2%, a lockup latch at each clock change; pass | 902 and 903 flops, lockup latches in chains 0 to 4; pass (3, 3, 12 and 3 random starts) | own |
 | Notch, pad sides, signal layers, TopMetal2 spacing | empty; as specified; Metal1 to Metal5; 5 um | empty of cells and signal wire; as specified; 0 um above Metal5; no violation | own, sign-off |
 | Die | at most 7,318,419 um2 | 3,048.96 x 2,400.30 um (7,318,419 um2) | sign-off |
-| Cells | at most 66,000 after synthesis | 55,936 after synthesis; 69,147 placed with 748 spares, utilization 59.7% by class against 55.5% placed | sign-off, own |
-| Coverage, mutants | 90%; 85% and 70% | 98.6% and 97.6%; 86.7% and 95% with the extra testbench; the candidate bench alone 26 of 30 and 19 of 20 on the mended RTL, the locked bench alone 25 of 30 (run b-closure) | sign-off |
+| Cells | at most 66,000 after synthesis | 56,131 after synthesis; 68,892 placed with 748 spares, utilization 59.6% by class against 55.5% placed | sign-off, own |
+| Coverage, mutants | 90%; 85% and 70% | 98.6% and 97.6%; 90% and 95% with the extra testbench, the locked bench alone 86.7%; the candidate bench alone 27 of 30 and 19 of 20 | sign-off |
 
 ### Release 1.2
 
@@ -125,34 +127,40 @@ released database equal to its manifest (run release-rebuild,
 again with the same result (run release-1.2-main). The 230 inputs of the released rules are checked by their
 SHA-256 in CI.
 
-**Revision B: layout closed, with two RTL mends.** The RTL freeze of
-commit 51c9593 was renewed at commit ad05302 (the reason is in the header
-of `freeze/rtl-b.sha256`, which CI checks `rtl/` against): the radix-8
-butterfly, which every radix-8 pass uses, now saturates where its even sum
-e1 reached +131,072 and wrapped, and a
-tone-map write that lands in a map's or the mask's words clears their
-MAP_VALID bits, so no frame is judged by the count of old words. Hold on
-the crossings between out_reader and out_copy, cut in every mode before, is
-now timed and repaired in scan capture, where the tester pulses clk_core
-and clk_sample together; on the earlier closed layout of commit 171c4c5 it
-would have been -0.500 ns. The lock holds the top testbench, its run list,
-the case data and revision B's limits with its own goals from the freeze
-(the die at most 7,318,419 um2, the workload power at most 57.8 mW). The
-closure stages (spare groups, clock trees, routing, the ECO stage, fill,
-seal ring and GDS) rebuild the layout of commit bf7776d from synthesis with
-`make b-final` in about 17 minutes at 4 threads, each stage repeating byte
-for byte at that count. Its whole sign-off with `--record` is **SIGNOFF
-PASS** (29 passed, 115 min; run b-mends-signoff), and its 16 rows in
+**Revision B: layout closed, with three RTL mends.** The RTL freeze of
+commit 51c9593 was renewed at commits ad05302 and b8b5e7c (the reason is in
+the header of `freeze/rtl-b.sha256`, which CI checks `rtl/` against): the
+radix-8 butterfly, which every radix-8 pass uses, now saturates where its
+even sum e1 reached +131,072 and wrapped; a tone-map write that lands in a
+map's or the mask's words clears their MAP_VALID bits, so no frame is judged
+by the count of old words; and a frame's map words and the mask words are
+held against SPI writes from the judgement of its descriptor, not from its
+block count, so that no write lands between the two and no frame is sent on
+words that its count does not describe (a write there is refused and sets
+STATUS.map_write_refused). Hold on the crossings between out_reader and
+out_copy, cut in every mode before, is timed and repaired in scan capture,
+where the tester pulses clk_core and clk_sample together; on the earlier
+closed layout of commit 171c4c5 it would have been -0.500 ns. The lock
+holds the top testbench, its run list, the case data and revision B's
+limits with its own goals from the freeze (the die at most 7,318,419 um2,
+the workload power at most 57.8 mW). The closure stages (spare groups,
+clock trees, routing, the ECO stage, fill, seal ring and GDS) rebuild the
+layout of commit bf274bd from synthesis with `make b-final` in about 14
+minutes at 4 threads, each stage repeating byte for byte at that count (the
+ECO stage and after were rebuilt in a clone and compared). Its whole
+sign-off with `--record` is **SIGNOFF PASS** (29 passed, 107 min; run
+b-hold-signoff), and its 16 rows in
 [runs/signoff.csv](runs/signoff.csv) are what the release run compares
 with. The own checks (`make b-own-checks`) pass on the same database. The
 classes burned down on the way (a crossing at a scan pin, the kit's well
 spacing beside three macros, the TCK skew behind the pad's slower falling
 edge, the hold margin, electrical limits, the crossings' hold in scan
 capture) are in the implementation plan, section Revision B as built, and
-the run records b-closure and b-mends. No ECO script or metal patch was
-written for the mends, since the layout was built anew. The test
-description, the scan chain description and the pad table are written from
-this layout (`make b-layout-docs`), and the hand-off carries the first two.
+the run records b-closure, b-mends and b-frame-hold. No ECO script or metal
+patch was written for the mends, since the layout was built anew each time.
+The test description, the scan chain description and the pad table are
+written from this layout (`make b-layout-docs`), and the hand-off carries
+the first two.
 The design figures of the freeze stand:
 
 | Figure | Target | Revision B | Source |
@@ -164,16 +172,20 @@ The design figures of the freeze stand:
 | Workload power, typical corner | 79.4 mW | 55.09 mW on the freeze trial; the closed layout's is in the table above | `make b-trial-power` |
 
 The candidate top testbench (`tb/candidate/`, run records
-[bench-candidate](runs/bench-candidate.rst) and
-[b-rtl-mends-tests](runs/b-rtl-mends-tests.rst)) keeps every run and check
+[bench-candidate](runs/bench-candidate.rst),
+[b-rtl-mends-tests](runs/b-rtl-mends-tests.rst) and
+[b-frame-hold-tests](runs/b-frame-hold-tests.rst)) keeps every run and check
 of the locked bench and adds the extra testbench's three runs (SPI in the
 fourth and fifth core cycle after reset, tone-map writes while a frame is
-open) and the two mends' tests (the radix8 case at every DAC sample, and
-maps and the mask rewritten while valid), twelve runs in all. The mends'
-tests fail on the RTL before the mends and pass after, as does the unit
-bench of the radix-8 butterfly. On the mended RTL the candidate alone
-catches 26 of 30 mutants and 19 of 20 in control logic, and it passes gate
-simulation on the synthesis and on the final netlist of b-mends from three
+open) and the three mends' tests (the radix8 case at every DAC sample, maps
+and the mask rewritten while valid, and map and mask writes between a
+frame's descriptor and its block count), twelve runs in all. The mends'
+tests fail on the RTL before the mends and pass after, as do the unit
+benches of the radix-8 butterfly and of mac_rx with the mapper
+(frame_hold_tb, which also lands a write on every core cycle around the
+descriptor and the block count). On the mended RTL the candidate alone
+catches 27 of 30 mutants and 19 of 20 in control logic, and it passes gate
+simulation on the synthesis and on the final netlist of b-hold from three
 random starts and from all ones (24 of 24). The lock's bench is to be
 renewed from it before the release job.
 
@@ -195,20 +207,22 @@ fails on that item alone, since a release allows nothing open.
 
 Open on revision B: release 2.0 itself (the lock renewed from the candidate
 bench, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, the
-hand-off finished and checked; `make b-handoff` drafts the views). With the
-locked bench alone the sign-off still counts 25 of 30 mutants, so a
-`--release` run before the lock is renewed fails that item. The four
-survivors that the candidate leaves (the radix-3 decode bit, the collar's
-BIST address bit 8, the transform's reset synchronizer's first stage,
-spi_tm_ack) are held by reading to be unreachable at the pins, and the
+hand-off finished and checked; `make b-handoff` drafts the views). On the
+RTL of b8b5e7c the locked bench alone counts 26 of 30 mutants (86.7%, run
+b-hold-signoff), where it counted 25 of 30 on the RTL of run b-closure; a
+`--release` run was not made. The three survivors that the candidate
+leaves (the radix-3 decode bit, the collar's BIST address bit 8, the
+transform's reset synchronizer's first stage) are held by reading to be
+unreachable at the pins, and the
 control survivor (out_copy's abort_done) needs an output reset in one cycle
 of the design's own schedule; none is proved. The clock gates' saving is
 read from the trial's power against release 1.2's (about 15.2 mW), since
 revision B was not built without them; the duty model on the gated RTL
 estimates 15.47 mW (`make enable-duty-gated`). The chip's synthesis misses
-its estimate by 3.07 ns inside the held transform (1.32 ns before the
-mends), which placement and repair meet.
-The top testbench's runs take about 87 to 105 s together (the candidate's 135 s),
+its estimate by 0.69 ns on b-hold (3.07 ns on b-mends), from the held
+transform's pass count into its read sequencer, which placement and repair
+meet.
+The top testbench's runs take about 87 to 105 s together (the candidate's 130 s),
 over the 40 s that the sign-off command suggests for gate-level and mutant
 runs.
 
@@ -216,22 +230,33 @@ Known weaknesses:
 
 - The memory test's port-B reads into the output reader's n_word and p_word
   registers keep about 0.1 ns of setup slack under the 8.0 ns crossing
-  bound (+0.104 ns on b-mends), after the SRAM's 6.95 ns read. That margin
+  bound (+0.123 ns on b-hold), after the SRAM's 6.95 ns read. That margin
   depends on where placement puts these registers and their muxes among the
   three output memories: one redraw of the placement took it to -0.17 ns
   (run record b-closure), which is why the rows are trimmed for the kit's
   well rule only after global placement.
 - The scan chains are stitched by placement, and the scan constraints name
-  the clock of each chain's last flop at its output pin by hand
-  (dac_data[2] on clk_core, dac_data[0], [1], [3] and [4] on clk_sample).
-  A placement that ends a chain in the other domain fails the sign-off's
-  crossing check, as the first build of b-mends did, until the constraint
-  follows.
-- The candidate bench's maps run carries the mends' two runs, because the
-  sign-off takes twelve runs at most; it takes 31.6 s, and the candidate's
-  runs 135 s in all. No test lands a map write while a count of that map is
+  the clock of each chain's last flop at its output pin by hand (dac_data[0]
+  to [4] on clk_sample). A placement that ends a chain in the other domain
+  fails the sign-off's crossing check until the constraint follows, as the
+  first builds of b-mends and b-hold did (chain 2 moved to clk_core and
+  back).
+- clk_core's skew at the slow corner is 0.573 ns on b-hold, within 0.027 ns
+  of the 0.6 ns limit (0.443 ns on b-mends), by the own skew check; the
+  sign-off does not measure it.
+- The TDO flop's tap on the TCK tree is chosen in the ECO stage by the
+  flow's own extracted timing before the stage's repairs; the own skew check
+  on the final database is what judges it (0.106 ns).
+- The candidate bench's maps run carries the mends' three runs, because the
+  sign-off takes twelve runs at most; it takes 38.8 s, and the candidate's
+  runs 130 s in all. No test lands a map write while a count of that map is
   in flight, since a 10 MHz SPI write cannot reach inside a count; that path
-  rests on reading the RTL.
+  rests on reading the RTL. The frame-hold unit bench has no datapath behind
+  the mapper, so it ends each frame with a datapath reset, and neither it
+  nor the candidate's frame_hold run lands a write just after the hold ends
+  (that end is the mapper's count of frames in flight, which the mend left
+  as it was). No test aims a write at the judgement cycle of a frame that is then refused
+  (the specification says it is refused for that cycle).
 - The transform's sums were checked against the specification's widest
   values pass by pass, taking every 16-bit input to a pass as possible;
   even_e2 and cross_q have no or one spare code, and the pre-processing
@@ -321,7 +346,7 @@ additions-only check with that check's test.
 | `make b-own-checks`, `make b-test-own-checks`, `make b-test-own-checks-final` | revision B's own checks on the final database (`B_CHECK_STAGE=route` for the trial): floorplan with the notch, pad sides and signal layers, utilization by cell class, chains, skew, TopMetal2 spacing, scan, four-state, power-up and memory-test simulations, the memory test's drop; and their failing runs on bad inputs |
 | `make b-handoff RUN=name`, `make b-handoff-manifest RUN=name` | revision B's hand-off views and manifest under `build/b/handoff/` (`B_HANDOFF_STAGE=route` for the trial) |
 | `make b-layout-docs RUN=name`, `make b-crossing-hold` | the test description, scan chain description and pad table in `doc/` from revision B's final layout; the worst hold in scan capture on the out_reader and out_copy crossings (`CROSSING_LAYOUT=` reads another final folder) |
-| `make candidate-sim` | the candidate's radix8, map_rewrite and maps runs in the simulator on `rtl/` |
+| `make candidate-sim` | the candidate's radix8, map_rewrite, frame_hold and maps runs in the simulator on `rtl/` |
 | `make bench-candidate`, `make signoff-function-candidate`, `make gatesim-candidate`, `make bench-additions-candidate` | the candidate top testbench (`tb/candidate/`): its runs, coverage and mutants with no extra testbench, gate simulation on both netlists, and the check that it only adds to the locked bench |
 | `make rtl-freeze-b`, `make test-rtl-freeze-b` | `rtl/` against revision B's frozen list, and that check failing on a changed, missing and added file |
 | `make b-credit`, `make b-baseline`, `make enable-duty`, `make enable-duty-gated`, `make gated-share` | each change's area from its own cones against the baseline, the enable duty table (RTL before gating) and the gated RTL's table of clock gates, and the share of flops behind a gate |
