@@ -350,6 +350,8 @@ source flow/scan.tcl
 swap_scan_flops
 
 source flow/pdn.tcl
+source flow/b/pad_vias.tcl
+pad_vias::drop_covered
 
 # The grid generator reads an instance's halo sides sorted by size, which
 # turns uneven halos, so each macro gets its halo only once the grid is drawn.

@@ -20,7 +20,7 @@ B_CHECK_DIR := $(B_BUILD)/testsim
 B_EARLY_OUT := build/signoff/b-early
 
 B_TCL = flow/settings.tcl flow/b/settings.tcl flow/checks.tcl flow/b/checks.tcl
-B_FLOORPLAN_INPUTS = $(B_NETLIST) $(B_SDC) $(B_TCL) flow/b/floorplan.tcl flow/pdn.tcl flow/pad_connect.tcl \
+B_FLOORPLAN_INPUTS = $(B_NETLIST) $(B_SDC) $(B_TCL) flow/b/floorplan.tcl flow/pdn.tcl flow/pad_connect.tcl flow/b/pad_vias.tcl \
   flow/scan.tcl
 B_PLACE_INPUTS = $(B_FLOORPLAN_DB) $(B_SDC) $(B_TCL) flow/scan.tcl flow/b/scan.tcl flow/b/timing.tcl flow/b/place.tcl
 B_ROUTE_INPUTS = $(B_PLACE_DEF) $(B_SDC) flow/settings.tcl flow/b/settings.tcl flow/b/global_route.tcl
