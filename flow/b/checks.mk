@@ -30,9 +30,9 @@ B_CHECK_FILES = CHECK_NETLIST=$(abspath $(B_CHECK_NETLIST)) CHECK_DEF=$(abspath 
 b_inputs = @for file in $(1); do test -s $$file || { echo "missing input: $$file"; exit 1; }; done
 
 .PHONY: b-own-checks b-check-floorplan-final b-utilization b-check-chains b-check-skew b-check-tm2 \
-  b-check-scan-sim b-check-four-state b-check-powerup b-check-bist b-check-bist-drop b-check-root
+  b-check-pad-ring b-test-pad-ring b-check-scan-sim b-check-four-state b-check-powerup b-check-bist b-check-bist-drop b-check-root
 
-B_OWN_CHECKS = b-check-floorplan-final b-utilization b-check-chains b-check-skew b-check-tm2 b-check-scan-sim \
+B_OWN_CHECKS = b-check-floorplan-final b-utilization b-check-chains b-check-skew b-check-tm2 b-check-pad-ring b-check-scan-sim \
   b-check-four-state b-check-powerup b-check-bist b-check-bist-drop
 
 # Every check runs, each with its log, and the rule fails after the last one
@@ -100,6 +100,21 @@ b-check-tm2:
 	$(call b_inputs,$(B_CHECK_GDS))
 	$(MAKE) --no-print-directory check-tm2 $(B_CHECK_FILES)
 
+# The kit's main deck and extra rules on the pad ring cut out of the GDS,
+# with the kit's pad cells whole: the sign-off's DRC takes them as black
+# boxes and does not see their cuts (scripts/pad_ring_drc.py)
+B_PAD_RING_JOBS ?= 8
+b-check-pad-ring:
+	$(call b_inputs,$(B_CHECK_GDS))
+	python3 scripts/pad_ring_drc.py $(B_CHECK_GDS) --out $(B_CHECK_OUT)/pad_ring --mp $(B_PAD_RING_JOBS)
+
+# The check above on a bad input: the GDS with a TopVia2 array put back
+# onto the vdd bus of one core-supply pad must fail with TV2 markers
+B_PAD_RING_TEST := $(B_BUILD)/checks/pad_ring_test
+b-test-pad-ring:
+	$(call b_inputs,$(B_CHECK_GDS))
+	python3 tests/test_pad_ring_drc.py $(B_CHECK_GDS) --out $(B_PAD_RING_TEST) --mp $(B_PAD_RING_JOBS)
+
 # scan shift and capture through every chain
 b-check-scan-sim:
 	$(call b_inputs,$(B_CHECK_NETLIST))
@@ -161,9 +176,9 @@ b-test-own-checks: $(B_PLACE_DEF)
 	python3 tests/test_check_floorplan_b_final.py $(B_PLACE_DEF) flow/b/settings.tcl
 	bash tests/test_own_checks_b.sh $(B_BUILD)/checks/test-absent
 
-# The same on a database, with the skew, drop, identity and scan checks
+# The same on a database, with the skew, drop, identity, scan and pad-ring checks
 # made to fail.
-b-test-own-checks-final: b-test-skew b-test-bist-drop b-test-identity b-test-scan-break
+b-test-own-checks-final: b-test-skew b-test-bist-drop b-test-identity b-test-scan-break b-test-pad-ring
 	python3 tests/test_utilization_b.py $(B_CHECK_DEF) flow/b/settings.tcl
 	python3 tests/test_check_floorplan_b_final.py $(B_CHECK_DEF) flow/b/settings.tcl
 

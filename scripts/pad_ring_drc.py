@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""The kit's DRC decks on the pad ring of a GDS, where the kit's pad cells meet
+the project's own shapes.
+
+The sign-off's DRC does not count a marker that lies inside a black box, which
+the kit's pad cells are, so a fault of the project's own shapes drawn over a
+pad cell (a supply connection, a via array, fill) does not show there. This
+check cuts the pad ring out of the GDS and runs the kit's run_drc.py on it,
+the main deck and the extra rules (sg13g2_maximal), density and antennas
+left out, since a cut-out has neither the die's density nor its nets.
+
+The judged area is every pad, corner and pad filler cell of the kit, grown by
+--grow um and kept inside the die. The cut-out is the judged area grown by
+--margin um more, so that the shapes cut at its edge make markers only
+outside the judged area; a marker that touches the judged area counts. The
+kit's own bond pad against its I/O cell breaks the recommended rules Pad.fR
+and Pad.d1R, which are listed apart and not counted (the sign-off notes the
+Pad.fR markers and does not count them). Any other marker fails the
+check, and so does a run that writes no result database or whose log does
+not end.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+import xml.etree.ElementTree as ET
+from pathlib import Path
+
+import klayout.db as db
+
+KIT_DRC = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
+KIT_IO_GDS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+# rules that the kit's bond pad breaks against its own I/O cell: Pad.fR_*
+# (metal of the I/O cell near the bond pad) and Pad.d1R (the pad opening
+# within 11.2 um of the I/O cell's clamp Activ)
+NOT_COUNTED = ("Pad.fR_", "Pad.d1R")
+
+
+def kit_pad_cells():
+    """Names of the cells in the kit's I/O library."""
+    library = db.Layout()
+    library.read(str(KIT_IO_GDS))
+    return {cell.name for cell in library.each_cell()}
+
+
+def judged_area(layout, top, pad_cells, grow, die):
+    boxes = db.Region()
+    count = 0
+    for inst in top.each_inst():
+        if inst.cell.name in pad_cells:
+            boxes.insert(inst.bbox())
+            count += 1
+    if count == 0:
+        sys.exit("pad_ring_drc: no cell of the kit's I/O library is placed in the top cell")
+    step = round(grow / layout.dbu)
+    return (boxes.sized(step) & db.Region(die)).merged(), count
+
+
+def cut_out(layout, top, region, path):
+    """Every layer's shapes inside region, flat, in a new layout's top cell."""
+    out = db.Layout()
+    out.dbu = layout.dbu
+    out_top = out.create_cell(top.name)
+    shapes = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        source = db.Region(db.RecursiveShapeIterator(layout, top, index, region, True))
+        clipped = source & region
+        if clipped.is_empty():
+            continue
+        out_top.shapes(out.layer(info)).insert(clipped)
+        shapes += clipped.count()
+    # the texts of the pins, which some rules read
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        texts = db.Texts(db.RecursiveShapeIterator(layout, top, index, region, True))
+        inside = texts.interacting(region)
+        if not inside.is_empty():
+            out_top.shapes(out.layer(info)).insert(inside)
+    out.write(str(path))
+    return shapes
+
+
+def markers(report):
+    """(category, bbox) of every item of a lyrdb."""
+    tree = ET.parse(report)
+    found = []
+    for item in tree.getroot().iter("item"):
+        category = item.findtext("category", "").strip().strip("'")
+        values = [value.text or "" for value in item.iter("value")]
+        box = None
+        for value in values:
+            shape = parse_value(value)
+            if shape is not None:
+                box = shape if box is None else box + shape
+        if box is None:
+            raise SystemExit(f"pad_ring_drc: unread marker of {category} in {report}: {values}")
+        found.append((category, box))
+    return found
+
+
+def parse_value(text):
+    text = text.strip()
+    for kind, parse in (("polygon:", db.DPolygon.from_s), ("box:", db.DBox.from_s),
+                        ("edge-pair:", db.DEdgePair.from_s), ("edge:", db.DEdge.from_s)):
+        if text.startswith(kind):
+            shape = parse(text[len(kind):].strip())
+            return shape.bbox()
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("gds")
+    parser.add_argument("--out", required=True, help="folder for the cut-out, the deck's run and the report")
+    parser.add_argument("--grow", type=float, default=60.0, help="um beyond the pad cells that are judged")
+    parser.add_argument("--margin", type=float, default=20.0, help="um of the cut-out beyond the judged area")
+    parser.add_argument("--mp", type=int, default=4, help="run_drc.py's parts run side by side")
+    parser.add_argument("--window", type=float, nargs=4, action="append", metavar=("X0", "Y0", "X1", "Y1"),
+                        help="judge only these boxes (um), inside the pad ring; for a quick look")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    die = top.bbox()
+    judged, pads = judged_area(layout, top, kit_pad_cells(), args.grow, die)
+    if args.window:
+        windows = db.Region()
+        for x0, y0, x1, y1 in args.window:
+            windows.insert(db.DBox(x0, y0, x1, y1).to_itype(layout.dbu))
+        judged = judged & windows
+        if judged.is_empty():
+            sys.exit("pad_ring_drc: the windows miss the pad ring")
+    cut = judged.sized(round(args.margin / layout.dbu)).merged()
+    cut_gds = out / "pad_ring.gds"
+    shapes = cut_out(layout, top, cut, cut_gds)
+    area = judged.area() * layout.dbu ** 2 / 1e6
+    print(f"pad_ring_drc: {pads} pad cells; judged {area:.3f} mm2; cut-out {shapes} shapes in {cut_gds}")
+
+    run_dir = out / "run"
+    if run_dir.exists():
+        for stale in run_dir.glob("*"):
+            if stale.is_file():
+                stale.unlink()
+    command = [sys.executable, str(KIT_DRC / "run_drc.py"), f"--path={cut_gds.resolve()}", f"--topcell={top.name}",
+               f"--run_dir={run_dir.resolve()}", f"--mp={args.mp}", "--no_density"]
+    print("pad_ring_drc: " + " ".join(command))
+    with open(out / "run_drc.log", "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=out)
+    reports = sorted(run_dir.glob("*_full.lyrdb"))
+    extra_log = sorted(run_dir.glob("*_sg13g2_maximal.log"))
+    tables = sorted(run_dir.glob("*.log"))
+    if len(reports) != 1 or not extra_log or "completed" not in extra_log[0].read_text(errors="replace"):
+        print(f"pad_ring_drc: FAIL: run_drc.py (exit {result.returncode}) wrote no merged result database, or the "
+              f"extra rules did not complete, in {run_dir}; see {out / 'run_drc.log'}")
+        return 1
+    log_text = (out / "run_drc.log").read_text(errors="replace")
+    if "Traceback" in log_text or "generated an exception" in log_text:
+        print(f"pad_ring_drc: FAIL: run_drc.py failed; see {out / 'run_drc.log'}")
+        return 1
+    decks = {path.name for path in tables if not path.name.startswith("drc_run_")}
+
+    counted = {}
+    apart = {}
+    places = {}
+    dbu = layout.dbu
+    for report in reports:
+        for category, box in markers(report):
+            ibox = box.to_itype(dbu)
+            touches = not judged.interacting(db.Region(ibox.enlarged(1, 1))).is_empty()
+            if not touches:
+                continue
+            if category.startswith(NOT_COUNTED):
+                apart[category] = apart.get(category, 0) + 1
+            else:
+                counted[category] = counted.get(category, 0) + 1
+                places.setdefault(category, []).append(box.center())
+    lines = [f"pad_ring_drc on {args.gds}: {pads} pad cells, judged area {area:.3f} mm2, "
+             f"{len(decks)} tables of the main deck and the extra rules"]
+    for category in sorted(apart):
+        lines.append(f"  not counted (the kit's bond pad against its I/O cell): {category} {apart[category]}")
+    for category in sorted(counted):
+        shown = "; ".join(f"({p.x:.3f}, {p.y:.3f})" for p in places[category][:5])
+        lines.append(f"  {category}: {counted[category]} markers, at {shown}"
+                     + (" and more" if counted[category] > 5 else ""))
+    total = sum(counted.values())
+    lines.append(f"pad_ring_drc: {'FAIL' if total else 'PASS'}: {total} markers counted in the pad ring")
+    (out / "report.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if total else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
