@@ -2,17 +2,21 @@
 """The kit's DRC decks on the pad ring of a GDS, where the kit's pad cells meet
 the project's own shapes.
 
-The sign-off's DRC does not count a marker that lies inside a black box, which
-the kit's pad cells are, so a fault of the project's own shapes drawn over a
-pad cell (a supply connection, a via array, fill) does not show there. This
+The sign-off's DRC takes the kit's pad cells as black boxes, whose metal it
+checks against the project's shapes but not their cuts, so a cut of the
+project's beside a cut inside a pad cell (a via array on a pad's supply bus)
+does not show there. This
 check cuts the pad ring out of the GDS and runs the kit's run_drc.py on it,
 the main deck and the extra rules (sg13g2_maximal), density and antennas
 left out, since a cut-out has neither the die's density nor its nets.
 
 The judged area is every pad, corner and pad filler cell of the kit, grown by
 --grow um and kept inside the die. The cut-out is the judged area grown by
---margin um more, so that the shapes cut at its edge make markers only
-outside the judged area; a marker that touches the judged area counts. The
+--margin um more: every cell of up to --whole um that reaches into it goes
+in whole (the pads, standard cells and vias), larger ones (fill, macros, the
+seal ring) and the top cell's own shapes flat and cut at its edge, so that
+what the cut leaves out makes markers only outside the judged area; a
+marker that touches the judged area counts. The
 kit's own bond pad against its I/O cell breaks the recommended rules Pad.fR
 and Pad.d1R, which are listed apart and not counted (the sign-off notes the
 Pad.fR markers and does not count them). Any other marker fails the
@@ -57,29 +61,45 @@ def judged_area(layout, top, pad_cells, grow, die):
     return (boxes.sized(step) & db.Region(die)).merged(), count
 
 
-def cut_out(layout, top, region, path):
-    """Every layer's shapes inside region, flat, in a new layout's top cell."""
-    out = db.Layout()
-    out.dbu = layout.dbu
-    out_top = out.create_cell(top.name)
-    shapes = 0
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        source = db.Region(db.RecursiveShapeIterator(layout, top, index, region, True))
-        clipped = source & region
-        if clipped.is_empty():
+def cut_out(layout, top, region, path, whole_size):
+    """A new top cell of the instances of the top cell that reach into region:
+    those no larger than whole_size um either way (pads, standard cells,
+    vias) whole, the larger ones (fill, macros, seal ring) flat and cut to
+    region, with the top cell's own shapes. Nothing is cut but at region's
+    edge, so the cut makes markers only there. Written alone."""
+    limit = round(whole_size / layout.dbu)
+    cut_top = layout.create_cell(top.name + "_pad_ring")
+    large = layout.create_cell(top.name + "_pad_ring_large")
+    whole = 0
+    for inst in top.each_inst():
+        if region.interacting(db.Region(inst.bbox())).is_empty():
             continue
-        out_top.shapes(out.layer(info)).insert(clipped)
-        shapes += clipped.count()
-    # the texts of the pins, which some rules read
+        box = inst.bbox()
+        if not inst.is_regular_array() and box.width() <= limit and box.height() <= limit:
+            cut_top.insert(inst.cell_inst)
+            whole += 1
+        else:
+            large.insert(inst.cell_inst)
+    flat = 0
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        texts = db.Texts(db.RecursiveShapeIterator(layout, top, index, region, True))
-        inside = texts.interacting(region)
-        if not inside.is_empty():
-            out_top.shapes(out.layer(info)).insert(inside)
-    out.write(str(path))
-    return shapes
+        for cell, depth in ((top, 0), (large, None)):
+            iterator = db.RecursiveShapeIterator(layout, cell, index, region, True)
+            if depth is not None:
+                iterator.max_depth = depth
+            polygons = db.Region(iterator) & region
+            if not polygons.is_empty():
+                cut_top.shapes(index).insert(polygons)
+                flat += polygons.count()
+            iterator = db.RecursiveShapeIterator(layout, cell, index, region, True)
+            if depth is not None:
+                iterator.max_depth = depth
+            texts = db.Texts(iterator).interacting(region)
+            if not texts.is_empty():
+                cut_top.shapes(index).insert(texts)
+    options = db.SaveLayoutOptions()
+    options.select_cell(cut_top.cell_index())
+    layout.write(str(path), options)
+    return whole, flat, cut_top.name
 
 
 def markers(report):
@@ -116,6 +136,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the cut-out, the deck's run and the report")
     parser.add_argument("--grow", type=float, default=60.0, help="um beyond the pad cells that are judged")
     parser.add_argument("--margin", type=float, default=20.0, help="um of the cut-out beyond the judged area")
+    parser.add_argument("--whole", type=float, default=200.0,
+                        help="um: a cell no larger than this either way goes into the cut-out whole")
     parser.add_argument("--mp", type=int, default=4, help="run_drc.py's parts run side by side")
     parser.add_argument("--window", type=float, nargs=4, action="append", metavar=("X0", "Y0", "X1", "Y1"),
                         help="judge only these boxes (um), inside the pad ring; for a quick look")
@@ -137,16 +159,17 @@ def main():
             sys.exit("pad_ring_drc: the windows miss the pad ring")
     cut = judged.sized(round(args.margin / layout.dbu)).merged()
     cut_gds = out / "pad_ring.gds"
-    shapes = cut_out(layout, top, cut, cut_gds)
     area = judged.area() * layout.dbu ** 2 / 1e6
-    print(f"pad_ring_drc: {pads} pad cells; judged {area:.3f} mm2; cut-out {shapes} shapes in {cut_gds}")
+    whole, flat, cut_name = cut_out(layout, top, cut, cut_gds, args.whole)
+    print(f"pad_ring_drc: {pads} pad cells; judged {area:.3f} mm2; cut-out of {whole} whole cells and {flat} "
+          f"shapes in {cut_gds}")
 
     run_dir = out / "run"
     if run_dir.exists():
         for stale in run_dir.glob("*"):
             if stale.is_file():
                 stale.unlink()
-    command = [sys.executable, str(KIT_DRC / "run_drc.py"), f"--path={cut_gds.resolve()}", f"--topcell={top.name}",
+    command = [sys.executable, str(KIT_DRC / "run_drc.py"), f"--path={cut_gds.resolve()}", f"--topcell={cut_name}",
                f"--run_dir={run_dir.resolve()}", f"--mp={args.mp}", "--no_density"]
     print("pad_ring_drc: " + " ".join(command))
     with open(out / "run_drc.log", "w") as log:
