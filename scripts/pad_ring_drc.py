@@ -11,7 +11,9 @@ the main deck and the extra rules (sg13g2_maximal), density and antennas
 left out, since a cut-out has neither the die's density nor its nets.
 
 The judged area is every pad, corner and pad filler cell of the kit, grown by
---grow um and kept inside the die. The cut-out is the judged area grown by
+--grow um and kept inside the die, less the kit's SRAM macros, which are
+the kit's inside (some of their Metal1 pin shapes lie 1 nm off the grid)
+and draw nothing above Metal4; a marker over a macro's edge still counts. The cut-out is the judged area grown by
 --margin um more: every cell of up to --whole um that reaches into it goes
 in whole (the pads, standard cells and vias), larger ones (fill, macros, the
 seal ring) and the top cell's own shapes flat and cut at its edge, so that
@@ -35,6 +37,7 @@ import klayout.db as db
 
 KIT_DRC = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc"
 KIT_IO_GDS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+KIT_SRAM_GDS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/gds"
 # rules that the kit's bond pad breaks against its own I/O cell: Pad.fR_*
 # (metal of the I/O cell near the bond pad) and Pad.d1R (the pad opening
 # within 11.2 um of the I/O cell's clamp Activ)
@@ -48,17 +51,32 @@ def kit_pad_cells():
     return {cell.name for cell in library.each_cell()}
 
 
+def kit_macros():
+    """Names of the kit's SRAM macros, one GDS file each."""
+    names = {path.stem for path in KIT_SRAM_GDS.glob("*.gds")}
+    if not names:
+        sys.exit(f"pad_ring_drc: no SRAM macro in {KIT_SRAM_GDS}")
+    return names
+
+
 def judged_area(layout, top, pad_cells, grow, die):
+    """The pad cells grown by grow, inside the die, less the kit's SRAM
+    macros, whose insides are the kit's (their Metal1 pin shapes lie off the
+    grid by 1 nm) and which draw nothing above Metal4."""
     boxes = db.Region()
+    macros = db.Region()
     count = 0
+    macro_names = kit_macros()
     for inst in top.each_inst():
         if inst.cell.name in pad_cells:
             boxes.insert(inst.bbox())
             count += 1
+        elif inst.cell.name in macro_names:
+            macros.insert(inst.bbox())
     if count == 0:
         sys.exit("pad_ring_drc: no cell of the kit's I/O library is placed in the top cell")
     step = round(grow / layout.dbu)
-    return (boxes.sized(step) & db.Region(die)).merged(), count
+    return ((boxes.sized(step) & db.Region(die)) - macros).merged(), count
 
 
 def cut_out(layout, top, region, path, whole_size):
