@@ -39,8 +39,10 @@ test, the two faults of the released dies mended (release history, Faults of
 releases 1.0 to 1.2) and revision B's IDCODE and VERSION. Revision B is the
 same die made smaller, to be released as 2.0, and the released layouts above
 are rebuilt from their own frozen sources (release history, Rebuilding a
-release). Its layout is that of run b-hold, and the figures on this page
-that come from a layout are that layout's unless they name a release.
+release). Its layout is that of run b-pads, which keeps the cells, nets and
+signal wires of run b-hold byte for byte; the figures on this page that come
+from a layout are those of b-pads, or of b-hold where they say so, unless
+they name a release.
 
 Die and pads
 ------------
@@ -107,9 +109,9 @@ bonded, because the grid was analysed fed at all six VDD and all six VSS pads.
 
 At the full 1024-QAM workload the die draws 55.0 mW, 23.9 mW of it in the
 pad cells, with a static drop of 0.27% on VDD and 0.24% on VSS fed at the
-pads (sign-off, b-hold). The memory test on every macro draws 56.5 mW in
+pads (sign-off, b-pads). The memory test on every macro draws 56.5 mW in
 the core (simulated on the final netlist, with 2.6 mW more in the pads),
-with a drop of 0.53% on VDD and 0.46% on VSS (project checks, b-hold).
+with a drop of 0.52% on VDD and 0.46% on VSS (project checks, b-pads).
 Releases 1.0 to 1.2 draw 81.7 mW at the workload and 99.0 mW in the memory
 test (release history). The pads' own current and the IOVDD and IOVSS nets
 were not analysed.
@@ -415,10 +417,17 @@ Known limits
   budget above in every mode (sign-off, release-1.0), and TCK must not run
   faster.
 - The kit's I/O cells, bond pads, corner and filler cells and SRAM macros are
-  black boxes to the DRC and LVS decks. In the sign-off runs of release-1.0
-  and b-hold the deck reported 818 markers inside them where each bond pad meets its
-  I/O cell, and the antenna check could not judge the inputs of the bond pad
-  and the 16 mA pad for want of gate areas in their LEF.
+  black boxes to the sign-off's DRC and LVS decks: their metal is checked
+  against the layout's, their cuts are not. In the sign-off runs of
+  release-1.0 and b-hold the deck reported 818 markers inside them where each
+  bond pad meets its I/O cell, and the antenna check could not judge the
+  inputs of the bond pad and the 16 mA pad for want of gate areas in their
+  LEF. Revision B's pad ring, with the kit's pad cells whole, passes the kit's
+  main deck and extra rules (project check ``make b-check-pad-ring``, b-pads),
+  the kit's bond pad against its own I/O cell aside (Pad.fR and Pad.d1R). The
+  SRAM macros draw nothing above Metal4. On the north and south core supply
+  pads the core ring's TopMetal2 lands on the pad's own TopMetal2, which the
+  pad joins to its vdd bus with its own cuts.
 
 Hand-off views
 --------------

@@ -943,13 +943,18 @@ times, about 10 minutes in all at 4 threads):
 The layout was first closed at commit 171c4c5 (run record b-closure),
 built again from synthesis with the two RTL mends and the scan-capture hold
 on the crossings (run record b-mends), and once more with the frame-hold
-mend (run record b-frame-hold). The layout now is that of commit bf274bd.
-Its whole sign-off with ``--record`` (run
-b-hold-signoff) is SIGNOFF PASS: every mode meets setup and hold at the three
+mend (run record b-frame-hold). The layout now is that of commit d54e12b
+(run record b-pad-vias): the floorplan takes out the TopVia2 arrays that the
+pad-ring connection put onto the vdd bus of the four north and south
+core-supply pads, beside the pads' own cuts, and the cells, nets and signal
+wires are those of bf274bd byte for byte. Its whole sign-off with
+``--record`` (run b-pads-signoff) is SIGNOFF PASS: every mode meets setup and hold at the three
 corners (worst setup +0.123 ns, bist at the slow corner; worst hold +0.109 ns
 at the fast corner, scan capture included), the workload takes 55.04 mW
 against the goal of 57.8 mW, the static drop is 0.27%, and DRC, LVS and
-antennas are clean. Revision B's own checks pass on the same database.
+antennas are clean. Revision B's own checks pass on the same database,
+among them the pad ring by the kit's decks with the kit's pad cells whole,
+which the sign-off's DRC takes as black boxes.
 
 Spare cells are the released groups (two inverters, two buffers, two NAND2,
 two NOR2, an AOI21, an OAI21, a MUX2 and two flops, with four low ties),

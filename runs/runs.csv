@@ -50,3 +50,4 @@ b-mends,GDS,0.104,0.00,0.109,,0,1044762,"bf7776d, dac_data[2] on clk_core in sca
 b-hold-1,GDS,,,,,,,"first build with the frame-hold mend of b8b5e7c, from synthesis: sign-off crossings failed on dac_data[2] (chain 2 ends on out_reader n_first_2, clk_sample, timed against clk_core); whole sign-off stopped"
 b-hold-2,GDS,0.123,0.00,0.109,,,,"b3ed35c, dac_data[2] on clk_sample in scan: rebuilt in a clone, every DEF byte-equal to b-hold-1; crossings 25 of 25; own skew check failed, clk_tck 0.769 ns (TDO flop fed from the pad, 0.77 ns before a later TCK tree); whole sign-off stopped"
 b-hold,GDS,0.123,0.00,0.109,,0,1043614,"bf274bd, ECO stage taps the TDO flop's inverter on its branch by timing (clknet_4_0_0): clk_tck skew 0.106 ns; ECO and final rebuilt in a clone, DEFs and netlist byte-equal, GDS equal by shapes; whole sign-off --record (run b-hold-signoff, 6,426 s): SIGNOFF PASS, 29 passed; power 55.04 mW, IR 0.27%, DRC/LVS clean; own checks 10 of 10 (clk_core skew 0.573 ns, BIST drop 0.525%); utilization 59.6% by class"
+b-pads,GDS,0.123,0.00,0.109,,0,1043614,"d54e12b, floorplan takes out the 4 TopVia2 arrays on the vdd bus of the north and south core-supply pads (TV2.a, TV2.b beside the pads' own cuts); rebuilt from the floorplan, DEF components and nets byte-equal to b-hold; whole sign-off --record (run b-pads-signoff, 4,494 s): SIGNOFF PASS, 29 passed, figures equal to b-hold-signoff; own checks 10 of 10 (BIST drop 0.524%); pad-ring check PASS (0 counted, 818 Pad.fR and 91 Pad.d1R of the kit's bond pads not counted, 17 min)"

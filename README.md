@@ -10,7 +10,7 @@ ring, implemented flat as one level, `pamlico_tx`.
 
 ![Closed layout of revision B](doc/layout-b.png)
 
-Revision B's layout (run b-hold, drawn by KLayout from its sealed GDS
+Revision B's layout (run b-pads, drawn by KLayout from its sealed GDS
 without fill): the transform's four memories in the middle and bottom
 bands with its logic between them, the turbo encoder's and tone-map
 memories at the upper left, the channel interleaver's two beside them, the
@@ -39,19 +39,27 @@ butterfly wrapped where it must saturate, and a tone-map write left a valid map'
 count in force), and at commit b8b5e7c for the rest of the second (a
 tone-map write between a frame's descriptor and its block count still
 landed, and the frame was taken on the new words). Its layout, built anew
-from synthesis with those mends, is that of commit bf274bd: its whole
-sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run b-hold-signoff), and its own checks pass on the same database
+from synthesis with those mends at commit bf274bd (run b-hold), is that of
+commit d54e12b (run b-pads), whose floorplan no longer puts a TopVia2 array
+onto the vdd bus of the four north and south core-supply pads, beside the
+pads' own cuts, where it broke the kit's rules TV2.a and TV2.b: its whole
+sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run
+b-pads-signoff), and its own checks pass on the same database, the new
+pad-ring check by the kit's decks among them
 ([implementation plan](doc/plan.rst), section Revision B as built; run
-records [b-frame-hold](runs/b-frame-hold.rst), [b-mends](runs/b-mends.rst) and [b-closure](runs/b-closure.rst)). The released sources are frozen in
+records [b-pad-vias](runs/b-pad-vias.rst), [b-frame-hold](runs/b-frame-hold.rst), [b-mends](runs/b-mends.rst) and [b-closure](runs/b-closure.rst)). The released sources are frozen in
 `releases/1.0/` and the ECO patches in `eco/`, and every release is rebuilt
 from them.
 
 ## Targets and results
 
-Revision B's figures come from run b-hold-signoff, the whole sign-off with
-`--record` on the layout of commit bf274bd (run record
-[b-frame-hold](runs/b-frame-hold.rst)), and from revision B's own checks (`make
-b-own-checks`) on the same database. *Sign-off* is the sign-off command,
+Revision B's figures come from run b-pads-signoff, the whole sign-off with
+`--record` on the layout of commit d54e12b (run record
+[b-pad-vias](runs/b-pad-vias.rst)), whose 16 recorded figures equal those of
+run b-hold-signoff on the layout of commit bf274bd, and from revision B's own
+checks (`make b-own-checks`) on b-pads. Figures named b-hold were measured
+on the layout of bf274bd, whose cells, nets and signal wires b-pads keeps
+byte for byte (its special nets lack four supply vias). *Sign-off* is the sign-off command,
 *own* the project's checks.
 
 | Target | Required | Revision B | Source |
@@ -65,6 +73,7 @@ b-own-checks`) on the same database. *Sign-off* is the sign-off command,
 | Static drop, workload | 1.6% | VDD 0.272%, VSS 0.243% (3.26 mV) | sign-off |
 | Static drop, memory test on every macro | 1.6% (2% at 1.25x) | 56.53 mW simulated: VDD 0.525%, VSS 0.463%; 0.656% and 0.578% at 1.25x | own |
 | Antennas, router, DRC, LVS | none, none, clean, clean | none (16 antenna cells), 0, clean (818 markers inside the kit's pad cells not counted), clean | sign-off |
+| DRC of the pad ring with the kit's pad cells whole (main deck and extra rules) | clean | clean: no marker counted in 2.690 mm2 (818 Pad.fR and 91 Pad.d1R markers of the kit's bond pads against their I/O cells not counted; the 818 are the sign-off's) (b-pads) | own |
 | Equivalence of the final netlist with the synthesis; RTL against layout; crossings | pass | pass; pass (546 of 7,317 registers' next states on 64 random runs of 20,000 cycles, the rest proved); pass, 25 items | sign-off |
 | Skew per domain, every mode, slow and fast | 0.6 ns | clk_core 0.573, clk_sample 0.140, clk_mac 0.192, clk_tck 0.106 ns (slow; fast at most 0.187) | own |
 | Scan chains; scan, memory-test, power-up and four-state simulations on the final netlist | 8 within 2%, a lockup latch at each clock change; pass | 902 and 903 flops, lockup latches in chains 0 to 4; pass (3, 3, 12 and 3 random starts) | own |
@@ -145,18 +154,18 @@ holds the top testbench, its run list, the case data and revision B's
 limits with its own goals from the freeze (the die at most 7,318,419 um2,
 the workload power at most 57.8 mW). The closure stages (spare groups,
 clock trees, routing, the ECO stage, fill, seal ring and GDS) rebuild the
-layout of commit bf274bd from synthesis with `make b-final` in about 14
+layout of commit d54e12b from synthesis with `make b-final` in about 14
 minutes at 4 threads, each stage repeating byte for byte at that count (the
 ECO stage and after were rebuilt in a clone and compared). Its whole
-sign-off with `--record` is **SIGNOFF PASS** (29 passed, 107 min; run
-b-hold-signoff), and its 16 rows in
+sign-off with `--record` is **SIGNOFF PASS** (29 passed, 75 min; run
+b-pads-signoff), and its 16 rows in
 [runs/signoff.csv](runs/signoff.csv) are what the release run compares
 with. The own checks (`make b-own-checks`) pass on the same database. The
 classes burned down on the way (a crossing at a scan pin, the kit's well
 spacing beside three macros, the TCK skew behind the pad's slower falling
 edge, the hold margin, electrical limits, the crossings' hold in scan
 capture) are in the implementation plan, section Revision B as built, and
-the run records b-closure, b-mends and b-frame-hold. No ECO script or metal
+the run records b-closure, b-mends, b-frame-hold and b-pad-vias. No ECO script or metal
 patch was written for the mends, since the layout was built anew each time.
 The test description, the scan chain description and the pad table are
 written from this layout (`make b-layout-docs`), and the hand-off carries
@@ -225,6 +234,18 @@ meet.
 The top testbench's runs take about 87 to 105 s together (the candidate's 130 s),
 over the 40 s that the sign-off command suggests for gate-level and mutant
 runs.
+
+Open on revision B's layout: the sign-off's DRC takes the kit's pad cells
+and SRAM macros as black boxes, whose metal it checks against the layout's
+but not their cuts, so it did not see the TopVia2 faults above. That item
+stays open in [tb/pending](tb/pending) as a row whose reason starts with
+'tool:' (pamlico_tx_b:drc:black_boxes; the sign-off notes that nothing fails
+under it), and `make b-check-pad-ring` stands in: the kit's main deck and
+extra rules on the pad ring cut out of the final GDS with the kit's pad cells
+whole. The macros draw nothing above Metal4. Releases 1.0 to 1.2 were laid
+out with the same pad-ring connection over the same core-supply pads; their
+GDS was not cut out and checked, so whether they carry the same markers is
+not known.
 
 Known weaknesses:
 
@@ -343,7 +364,7 @@ additions-only check with that check's test.
 | `make b-cts`, `make b-route`, `make b-trial`, `make b-skew`, `make b-trial-picture` | revision B's freeze trial: clock trees, global and detailed routing, timing on extracted wires in every mode, the released skew check under revision B's constraints, and the routed picture |
 | `make b-trial-power`, `make b-place-power` | the sign-off's power check on the trial's routed layout with its tables by unit and class, and the placed estimate of the same netlist with that workload's activity |
 | `make b-eco`, `make b-final`, `make b-gds` | revision B's closure: the ECO stage on the routed database, the final database with extracted timing, the sealed and filled GDS and the picture `doc/layout-b.png` (spare groups are placed in the clock-tree stage, `make b-cts`) |
-| `make b-own-checks`, `make b-test-own-checks`, `make b-test-own-checks-final` | revision B's own checks on the final database (`B_CHECK_STAGE=route` for the trial): floorplan with the notch, pad sides and signal layers, utilization by cell class, chains, skew, TopMetal2 spacing, scan, four-state, power-up and memory-test simulations, the memory test's drop; and their failing runs on bad inputs |
+| `make b-own-checks`, `make b-test-own-checks`, `make b-test-own-checks-final` | revision B's own checks on the final database (`B_CHECK_STAGE=route` for the trial): floorplan with the notch, pad sides and signal layers, utilization by cell class, chains, skew, TopMetal2 spacing, the pad ring by the kit's DRC decks with the pad cells whole (`make b-check-pad-ring`, about 17 min; `make b-test-pad-ring` on a drawn via array), scan, four-state, power-up and memory-test simulations, the memory test's drop; and their failing runs on bad inputs |
 | `make b-handoff RUN=name`, `make b-handoff-manifest RUN=name` | revision B's hand-off views and manifest under `build/b/handoff/` (`B_HANDOFF_STAGE=route` for the trial) |
 | `make b-layout-docs RUN=name`, `make b-crossing-hold` | the test description, scan chain description and pad table in `doc/` from revision B's final layout; the worst hold in scan capture on the out_reader and out_copy crossings (`CROSSING_LAYOUT=` reads another final folder) |
 | `make candidate-sim` | the candidate's radix8, map_rewrite, frame_hold and maps runs in the simulator on `rtl/` |
