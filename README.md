@@ -40,9 +40,9 @@ count in force), and at commit b8b5e7c for the rest of the second (a
 tone-map write between a frame's descriptor and its block count still
 landed, and the frame was taken on the new words). Its layout, built anew
 from synthesis with those mends at commit bf274bd (run b-hold), is that of
-commit d54e12b (run b-pads), whose floorplan no longer puts a TopVia2 array
-onto the vdd bus of the four north and south core-supply pads, beside the
-pads' own cuts, where it broke the kit's rules TV2.a and TV2.b: its whole
+commit d54e12b (run b-pads), whose floorplan puts no TopVia2 array of its
+own onto the vdd bus of the core-supply pads, which carry their own cuts
+there (such arrays broke the kit's rules TV2.a and TV2.b): its whole
 sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run
 b-pads-signoff), and its own checks pass on the same database, the new
 pad-ring check by the kit's decks among them
