@@ -108,8 +108,11 @@ b-check-pad-ring:
 	$(call b_inputs,$(B_CHECK_GDS))
 	python3 scripts/pad_ring_drc.py $(B_CHECK_GDS) --out $(B_CHECK_OUT)/pad_ring --mp $(B_PAD_RING_JOBS)
 
-# The check above on a bad input: the GDS with a TopVia2 array put back
-# onto the vdd bus of one core-supply pad must fail with TV2 markers
+# The check above on two windows of one core-supply pad and its bond pad:
+# it must pass as the layout stands, with the bond pad's own cuts under its
+# opening listed apart, and fail on a copy with a TopVia2 array on the pad's
+# vdd bus, two cuts too close in a cell of their own and a cut under the
+# bond pad's opening, each at its place in the die
 B_PAD_RING_TEST := $(B_BUILD)/checks/pad_ring_test
 b-test-pad-ring:
 	$(call b_inputs,$(B_CHECK_GDS))
