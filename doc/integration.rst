@@ -422,10 +422,14 @@ Known limits
   release-1.0 and b-hold the deck reported 818 markers inside them where each
   bond pad meets its I/O cell, and the antenna check could not judge the
   inputs of the bond pad and the 16 mA pad for want of gate areas in their
-  LEF. Revision B's pad ring, with the kit's pad cells whole, passes the kit's
-  main deck and extra rules (project check ``make b-check-pad-ring``, b-pads),
-  the kit's bond pad against its own I/O cell aside (Pad.fR and Pad.d1R). The
-  SRAM macros draw nothing above Metal4. On the north and south core supply
+  LEF. Revision B's pad ring, with the kit's pad cells and the bond pads
+  whole, passes the kit's main deck and extra rules (project check
+  ``make b-check-pad-ring``, b-pads), three recommended rules that the bond
+  pad breaks on its own aside: the bond pad against the kit's I/O cell
+  (Pad.fR and Pad.d1R) and the bond pad's own TopVia2 cuts under its opening
+  (Pad.kR, 144 cuts under each of the 67 bond pads, which the kit advises
+  against since packaging may damage them). The SRAM macros draw nothing
+  above Metal4. On the north and south core supply
   pads the core ring's TopMetal2 lands on the pad's own TopMetal2, which the
   pad joins to its vdd bus with its own cuts.
 

@@ -953,8 +953,9 @@ corners (worst setup +0.123 ns, bist at the slow corner; worst hold +0.109 ns
 at the fast corner, scan capture included), the workload takes 55.04 mW
 against the goal of 57.8 mW, the static drop is 0.27%, and DRC, LVS and
 antennas are clean. Revision B's own checks pass on the same database,
-among them the pad ring by the kit's decks with the kit's pad cells whole,
-which the sign-off's DRC takes as black boxes.
+among them the pad ring by the kit's decks with the kit's pad cells and the
+bond pads whole, which the sign-off's DRC takes as black boxes (run record
+b-pad-ring-check).
 
 Spare cells are the released groups (two inverters, two buffers, two NAND2,
 two NOR2, an AOI21, an OAI21, a MUX2 and two flops, with four low ties),

@@ -126,8 +126,12 @@ extra rules run on one core)::
       not counted (the kit's bond pad against its I/O cell): Pad.fR_TM2 94
     pad_ring_drc: PASS: 0 markers counted in the pad ring
 
-The 818 Pad.fR markers are as many as the sign-off notes inside its black
-boxes. A run before the SRAM macros were taken out of the judged area
+This check, as it stood at commits 6ca584b to ba1d0fb, dropped every marker
+that the decks wrote in a sub-cell's own coordinates: the bond pads' own
+TopVia2 under their openings (Pad.kR) and part of Pad.d1R were not judged.
+Run record b-pad-ring-check gives the mended check's result on the same
+layout. The 818 Pad.fR markers are as many as the sign-off notes inside its
+black boxes. A run before the SRAM macros were taken out of the judged area
 counted 12 metal1_pin_Offgrid markers inside the macro at the west edge
 (x 373 to 379 um, y 1620 um): the kit's bit-line driver cell
 RM_IHPSG13_1P_BLDRV draws its Metal1 pin shapes 1 nm off the 5 nm grid.

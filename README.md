@@ -47,7 +47,7 @@ sign-off with `--record` is **SIGNOFF PASS** (29 checks passed; run
 b-pads-signoff), and its own checks pass on the same database, the new
 pad-ring check by the kit's decks among them
 ([implementation plan](doc/plan.rst), section Revision B as built; run
-records [b-pad-vias](runs/b-pad-vias.rst), [b-frame-hold](runs/b-frame-hold.rst), [b-mends](runs/b-mends.rst) and [b-closure](runs/b-closure.rst)). The released sources are frozen in
+records [b-pad-vias](runs/b-pad-vias.rst), [b-pad-ring-check](runs/b-pad-ring-check.rst), [b-frame-hold](runs/b-frame-hold.rst), [b-mends](runs/b-mends.rst) and [b-closure](runs/b-closure.rst)). The released sources are frozen in
 `releases/1.0/` and the ECO patches in `eco/`, and every release is rebuilt
 from them.
 
@@ -57,7 +57,8 @@ Revision B's figures come from run b-pads-signoff, the whole sign-off with
 `--record` on the layout of commit d54e12b (run record
 [b-pad-vias](runs/b-pad-vias.rst)), whose 16 recorded figures equal those of
 run b-hold-signoff on the layout of commit bf274bd, and from revision B's own
-checks (`make b-own-checks`) on b-pads. Figures named b-hold were measured
+checks (`make b-own-checks`) on b-pads, the pad-ring check as of commit
+ae544a4 (run record [b-pad-ring-check](runs/b-pad-ring-check.rst)). Figures named b-hold were measured
 on the layout of bf274bd, whose cells, nets and signal wires b-pads keeps
 byte for byte (its special nets lack four supply vias). *Sign-off* is the sign-off command,
 *own* the project's checks.
@@ -73,7 +74,7 @@ byte for byte (its special nets lack four supply vias). *Sign-off* is the sign-o
 | Static drop, workload | 1.6% | VDD 0.272%, VSS 0.243% (3.26 mV) | sign-off |
 | Static drop, memory test on every macro | 1.6% (2% at 1.25x) | 56.53 mW simulated: VDD 0.525%, VSS 0.463%; 0.656% and 0.578% at 1.25x | own |
 | Antennas, router, DRC, LVS | none, none, clean, clean | none (16 antenna cells), 0, clean (818 markers inside the kit's pad cells not counted), clean | sign-off |
-| DRC of the pad ring with the kit's pad cells whole (main deck and extra rules) | clean | clean: no marker counted in 2.690 mm2 (818 Pad.fR and 91 Pad.d1R markers of the kit's bond pads against their I/O cells not counted; the 818 are the sign-off's) (b-pads) | own |
+| DRC of the pad ring with the kit's pad cells and the bond pads whole (main deck and extra rules) | clean | clean: no marker of the layout's in 3.201 mm2; not counted: the bond pads against the kit's I/O cells (Pad.fR 818, the sign-off's, and Pad.d1R 119) and the bond pads' own TopVia2 under their openings (Pad.kR 9,648), recommended rules (b-pads) | own |
 | Equivalence of the final netlist with the synthesis; RTL against layout; crossings | pass | pass; pass (546 of 7,317 registers' next states on 64 random runs of 20,000 cycles, the rest proved); pass, 25 items | sign-off |
 | Skew per domain, every mode, slow and fast | 0.6 ns | clk_core 0.573, clk_sample 0.140, clk_mac 0.192, clk_tck 0.106 ns (slow; fast at most 0.187) | own |
 | Scan chains; scan, memory-test, power-up and four-state simulations on the final netlist | 8 within 2%, a lockup latch at each clock change; pass | 902 and 903 flops, lockup latches in chains 0 to 4; pass (3, 3, 12 and 3 random starts) | own |
@@ -240,12 +241,19 @@ and SRAM macros as black boxes, whose metal it checks against the layout's
 but not their cuts, so it did not see the TopVia2 faults above. That item
 stays open in [tb/pending](tb/pending) as a row whose reason starts with
 'tool:' (pamlico_tx_b:drc:black_boxes; the sign-off notes that nothing fails
-under it), and `make b-check-pad-ring` stands in: the kit's main deck and
-extra rules on the pad ring cut out of the final GDS with the kit's pad cells
-whole. The macros draw nothing above Metal4. Releases 1.0 to 1.2 were laid
-out with the same pad-ring connection over the same core-supply pads; their
-GDS was not cut out and checked, so whether they carry the same markers is
-not known.
+under it), and `make b-check-pad-ring` stands in. It runs the kit's main deck
+and extra rules (density and antennas off) on the pad ring cut out of the
+final GDS: every pad, corner, filler and bond pad grown by 60 um, inside the
+die, less the SRAM macros, with the kit's pad cells, the bond pads and the
+seal ring whole. A marker that the decks write once in a cell's own
+coordinates is placed through every instance of that cell, and any marker
+that touches the judged area counts, but for three recommended rules that
+the bond pad breaks on its own: Pad.fR and Pad.d1R against the kit's I/O
+cell, and Pad.kR where the marker is one of the bond pad's own TopVia2 cuts
+under its opening. The macros draw nothing above Metal4 and are not judged
+by it. Releases 1.0 to 1.2 were laid out with the same pad-ring connection
+over the same core-supply pads; their GDS was not cut out and checked, so
+whether they carry the same markers is not known.
 
 Known weaknesses:
 
@@ -364,7 +372,7 @@ additions-only check with that check's test.
 | `make b-cts`, `make b-route`, `make b-trial`, `make b-skew`, `make b-trial-picture` | revision B's freeze trial: clock trees, global and detailed routing, timing on extracted wires in every mode, the released skew check under revision B's constraints, and the routed picture |
 | `make b-trial-power`, `make b-place-power` | the sign-off's power check on the trial's routed layout with its tables by unit and class, and the placed estimate of the same netlist with that workload's activity |
 | `make b-eco`, `make b-final`, `make b-gds` | revision B's closure: the ECO stage on the routed database, the final database with extracted timing, the sealed and filled GDS and the picture `doc/layout-b.png` (spare groups are placed in the clock-tree stage, `make b-cts`) |
-| `make b-own-checks`, `make b-test-own-checks`, `make b-test-own-checks-final` | revision B's own checks on the final database (`B_CHECK_STAGE=route` for the trial): floorplan with the notch, pad sides and signal layers, utilization by cell class, chains, skew, TopMetal2 spacing, the pad ring by the kit's DRC decks with the pad cells whole (`make b-check-pad-ring`, about 17 min; `make b-test-pad-ring` on a drawn via array), scan, four-state, power-up and memory-test simulations, the memory test's drop; and their failing runs on bad inputs |
+| `make b-own-checks`, `make b-test-own-checks`, `make b-test-own-checks-final` | revision B's own checks on the final database (`B_CHECK_STAGE=route` for the trial): floorplan with the notch, pad sides and signal layers, utilization by cell class, chains, skew, TopMetal2 spacing, the pad ring by the kit's DRC decks with the pad cells whole (`make b-check-pad-ring`, about 30 min on 7 cores; `make b-test-pad-ring` on a via array, two cuts in a cell of their own and a cut under a bond pad's opening, drawn), scan, four-state, power-up and memory-test simulations, the memory test's drop; and their failing runs on bad inputs |
 | `make b-handoff RUN=name`, `make b-handoff-manifest RUN=name` | revision B's hand-off views and manifest under `build/b/handoff/` (`B_HANDOFF_STAGE=route` for the trial) |
 | `make b-layout-docs RUN=name`, `make b-crossing-hold` | the test description, scan chain description and pad table in `doc/` from revision B's final layout; the worst hold in scan capture on the out_reader and out_copy crossings (`CROSSING_LAYOUT=` reads another final folder) |
 | `make candidate-sim` | the candidate's radix8, map_rewrite, frame_hold and maps runs in the simulator on `rtl/` |
